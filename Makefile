@@ -36,7 +36,7 @@ slice-pdn: $(SLICE)/4_pdn.odb
 slice-place-global: $(SLICE)/5_1_global.odb
 slice-scan-stitch: $(SLICE)/5_2_scan.odb
 slice-place: $(SLICE)/5_place.odb
-slice-cts: $(SLICE)/6_cts.odb
+slice-cts: $(SLICE)/6_cts.odb $(SLICE)/reports/cts_timing.txt
 
 $(SLICE)/reports:
 	mkdir -p $@
@@ -124,21 +124,29 @@ $(SLICE)/6_1_tree.odb: $(SLICE)/6_1_tree.stamp
 	@$(RUN) clock_tree $(SLICE)/logs/6_1_tree.log env STAGE_INPUT=$(SLICE)/5_place.odb STAGE_OUTPUT=$@ \
 	  $(SLICE_STAGE_ENV) $(OPENROAD) flow/scripts/clock_tree.tcl
 
-# Timing repair against the built tree, then a report at SS and at FF, each corner alone
+# Timing repair against the built tree
 $(SLICE)/6_cts.stamp: $(SLICE)/6_1_tree.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(CLOCK_WIRE_LAYER) $(REPAIR_CORNERS) $(SETUP_MARGIN_PS) \
-	  $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(FF_LIBS)" $< $(SLICE_SDC) flow/scripts/repair_timing.tcl flow/scripts/report_timing.tcl \
-	  flow/scripts/report_paths.tcl flow/scripts/constraints.tcl $(TCL_INPUTS)
+	  $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(FF_LIBS)" $< $(SLICE_SDC) flow/scripts/repair_timing.tcl \
+	  flow/scripts/constraints.tcl $(TCL_INPUTS)
 
 $(SLICE)/6_cts.odb: $(SLICE)/6_cts.stamp
 	@$(RUN) repair_timing $(SLICE)/logs/6_2_repair.log env STAGE_INPUT=$(SLICE)/6_1_tree.odb STAGE_OUTPUT=$@ \
 	  STAGE_CORNERS="$(REPAIR_CORNERS)" $(SLICE_STAGE_ENV) $(OPENROAD) flow/scripts/repair_timing.tcl
+	@scripts/vt_share.py $@ | tee $(SLICE)/reports/cts_vt.txt
+
+# Timing reports at SS and at FF, each corner alone, after the tree and on the final database
+# They write reports only, so they are kept out of the stages' stamps.
+REPORT_INPUTS := flow/scripts/report_timing.tcl flow/scripts/report_paths.tcl flow/scripts/constraints.tcl \
+  $(SLICE_SDC) $(TCL_INPUTS)
+
+$(SLICE)/reports/cts_timing.txt: $(SLICE)/6_cts.odb $(REPORT_INPUTS) | $(SLICE)/reports
 	@for corner in slow fast; do \
-	  $(RUN) report_cts_$$corner $(SLICE)/logs/6_3_report_$$corner.log env STAGE_INPUT=$@ STAGE_CORNERS=$$corner \
+	  $(RUN) report_cts_$$corner $(SLICE)/logs/6_3_report_$$corner.log env STAGE_INPUT=$< STAGE_CORNERS=$$corner \
 	    REPORT_NAME=cts REPORT_PARASITICS=estimated $(SLICE_STAGE_ENV) $(OPENROAD) flow/scripts/report_timing.tcl \
 	    || exit 1; \
 	done
-	@scripts/vt_share.py $@ | tee $(SLICE)/reports/cts_vt.txt
+	@grep -H . $(SLICE)/reports/cts_slow_summary.txt $(SLICE)/reports/cts_fast_summary.txt > $@
 
 # Global routing, with repair on its estimate
 ROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
@@ -161,20 +169,35 @@ $(SLICE)/7_2_route.odb: $(SLICE)/7_2_route.stamp
 	@$(RUN) detail_route $(SLICE)/logs/7_2_route.log env STAGE_INPUT=$(SLICE)/7_1_grt.odb STAGE_OUTPUT=$@ \
 	  $(SLICE_STAGE_ENV) $(OPENROAD) flow/scripts/detail_route.tcl
 
-# Fill and the final database, then a report at SS and at FF on extracted parasitics, each corner alone
-$(SLICE)/final.stamp: $(SLICE)/7_2_route.odb FORCE
-	@$(STAMP) $@ "$(TOOL_VERSIONS) $(FILL_CELLS) $(RCX_RULES)" $< $(SLICE_SDC) flow/scripts/final.tcl \
-	  flow/scripts/report_timing.tcl flow/scripts/report_paths.tcl flow/scripts/constraints.tcl $(TCL_INPUTS)
+# Hold repair on the extracted routed wires, with the changed nets routed again
+$(SLICE)/7_3_hold.stamp: $(SLICE)/7_2_route.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(REPAIR_CORNERS) $(HOLD_MARGIN_PS) $(ROUTE_SETTINGS) \
+	  $(ROUTE_ITERATIONS) $(RCX_RULES) $(FF_LIBS)" $< $(SLICE_SDC) flow/scripts/route_hold.tcl \
+	  flow/scripts/extract.tcl flow/scripts/constraints.tcl $(TCL_INPUTS)
+
+$(SLICE)/7_3_hold.odb: $(SLICE)/7_3_hold.stamp
+	@$(RUN) extract $(SLICE)/logs/7_3_1_extract.log env STAGE_INPUT=$(SLICE)/7_2_route.odb \
+	  STAGE_OUTPUT=$(SLICE)/7_2_route.spef $(OPENROAD) flow/scripts/extract.tcl
+	@$(RUN) route_hold $(SLICE)/logs/7_3_2_hold.log env STAGE_INPUT=$(SLICE)/7_2_route.odb STAGE_OUTPUT=$@ \
+	  STAGE_SPEF=$(SLICE)/7_2_route.spef STAGE_CORNERS="$(REPAIR_CORNERS)" $(SLICE_STAGE_ENV) $(OPENROAD) \
+	  flow/scripts/route_hold.tcl
+
+# Fill and the final database
+$(SLICE)/final.stamp: $(SLICE)/7_3_hold.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(FILL_CELLS)" $< flow/scripts/final.tcl $(TCL_INPUTS)
 
 $(SLICE)/final.odb: $(SLICE)/final.stamp
-	@$(RUN) final $(SLICE)/logs/8_1_final.log env STAGE_INPUT=$(SLICE)/7_2_route.odb STAGE_OUTPUT=$@ \
+	@$(RUN) final $(SLICE)/logs/8_1_final.log env STAGE_INPUT=$(SLICE)/7_3_hold.odb STAGE_OUTPUT=$@ \
 	  $(SLICE_STAGE_ENV) $(OPENROAD) flow/scripts/final.tcl
+	@scripts/vt_share.py $@ | tee $(SLICE)/reports/final_vt.txt
+
+$(SLICE)/reports/final_timing.txt: $(SLICE)/final.odb $(REPORT_INPUTS) | $(SLICE)/reports
 	@for corner in slow fast; do \
-	  $(RUN) report_final_$$corner $(SLICE)/logs/8_2_report_$$corner.log env STAGE_INPUT=$@ STAGE_CORNERS=$$corner \
+	  $(RUN) report_final_$$corner $(SLICE)/logs/8_2_report_$$corner.log env STAGE_INPUT=$< STAGE_CORNERS=$$corner \
 	    REPORT_NAME=final REPORT_PARASITICS=extracted $(SLICE_STAGE_ENV) $(OPENROAD) \
 	    flow/scripts/report_timing.tcl || exit 1; \
 	done
-	@scripts/vt_share.py $@ | tee $(SLICE)/reports/final_vt.txt
+	@grep -H . $(SLICE)/reports/final_slow_summary.txt $(SLICE)/reports/final_fast_summary.txt > $@
 
 # GDS, streamed by KLayout with the kit's layouts, and pictures of the routed slice
 $(SLICE)/final.gds: $(SLICE)/final.odb flow/scripts/stream.py flow/scripts/picture.py
@@ -185,13 +208,13 @@ $(SLICE)/final.gds: $(SLICE)/final.odb flow/scripts/stream.py flow/scripts/pictu
 
 slice-route-global: $(SLICE)/7_1_grt.odb
 slice-route: $(SLICE)/7_2_route.odb
-slice-final: $(SLICE)/final.gds
+slice-final: $(SLICE)/final.gds $(SLICE)/reports/final_timing.txt
 
 # Views for the top: abstract and one timing view a corner, each corner in a session of its own
 # Only slice-views writes them. They are no targets of their own, so that a level that reads them never starts
 # the slice flow.
 SLICE_VIEWS := $(SLICE)/views
-VIEW_ENV = STAGE_INPUT=$(SLICE)/$(VIEW_SOURCE).odb STAGE_SDC=$(SLICE_SDC) SLICE_VIEWS=1
+VIEW_ENV = STAGE_INPUT=$(SLICE)/$(VIEW_SOURCE).odb STAGE_SDC=$(SLICE_SDC) STAGE_REPORTS=$(SLICE)/reports SLICE_VIEWS=1
 
 slice-views: $(SLICE_VIEWS)/views.done
 

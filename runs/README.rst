@@ -5,7 +5,8 @@ Each row is one run of the flow on the slice. The RTL column gives the first 12 
 ``rtl/common/*.sv`` and ``rtl/slice/*.sv`` concatenated in name order, since the slice RTL was not yet committed.
 Timing is at SS (0.63 V, 100 C) with ideal clocks, the 5% derates and the constraints' uncertainty, on the
 placement's estimated parasitics. Paths through the memories rest on their typical-only view with a 10%
-derate, so their slacks are estimates. No run has been routed yet, so there is no DRC count.
+derate, so their slacks are estimates. That holds for the placement rows, and the paragraphs below the table give
+the basis of the later rows. DRC counts the detailed router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +71,147 @@ derate, so their slacks are estimates. No run has been routed yet, so there is n
      - not routed
      - die 118.044 x 118.260 um, 7,375 um2 placed (55%)
      - place-01.rst
+   * - place-03
+     - 7b5994690f70
+     - detailed placement, chains stitched
+     - -19.1 ps
+     - -325.1 ps
+     - +19.7 ps
+     - 0.10
+     - not routed
+     - die 118.044 x 118.260 um, 7,386 um2 placed (55%)
+     - place-03.rst
+   * - views-01
+     - 7eb3f5ded3e0
+     - placement-stage views of place-04
+     -
+     -
+     -
+     -
+     -
+     - abstract 118.476 x 118.800 um
+     - views-01.rst
+   * - cts-01
+     - 7b5994690f70
+     - clock tree and repair, on place-02's netlist
+     - +8.1 ps
+     - 0.0 ps
+     - +11.8 ps
+     -
+     - not routed
+     - 30,970 cells
+     - cts-01.rst
+   * - route-01
+     - 7b5994690f70
+     - global route, detailed route stopped
+     - -2.8 ps
+     -
+     - +4.6 ps
+     - 0
+     - stopped
+     -
+     - route-01.rst
+   * - cts-02
+     - 7b5994690f70
+     - clock tree and repair on place-03
+     - +9.6 ps
+     - 0.0 ps
+     - +19.6 ps
+     -
+     - not routed
+     - 32,034 cells
+     - cts-01.rst
+   * - route-02
+     - 7b5994690f70
+     - global route, detailed route stopped
+     - -33.6 ps
+     - -361.2 ps
+     - -5.2 ps
+     - 0
+     - stopped
+     -
+     - route-01.rst
+   * - route-03
+     - 7b5994690f70
+     - global route
+     - +9.7 ps
+     - 0.0 ps
+     - +9.9 ps
+     - 0
+     - not run
+     -
+     - route-01.rst
+   * - cts-03
+     - 7b5994690f70
+     - clock tree and repair on place-03
+     - +3.6 ps
+     - 0.0 ps
+     - +19.6 ps
+     -
+     - not routed
+     - 32,381 cells
+     - cts-01.rst
+   * - route-04
+     - 7b5994690f70
+     - detailed route, 64 iterations
+     - +10.1 ps
+     - 0.0 ps
+     - +10.0 ps
+     - 0
+     - 6
+     - 7,920 um2 (59%)
+     - route-01.rst
+   * - place-04
+     - 7eb3f5ded3e0
+     - detailed placement
+     - -20.0 ps
+     - -396.4 ps
+     - +18.4 ps
+     - 0.10
+     - not routed
+     - die 118.476 x 118.800 um, 54.5% placed
+     - place-04.rst
+   * - cts-04
+     - 7eb3f5ded3e0
+     - clock tree and repair on place-04
+     - -4.9 ps
+     - -29.5 ps
+     - +16.4 ps
+     -
+     - not routed
+     - 32,021 cells, 7,857 um2
+     - cts-01.rst
+   * - route-06
+     - 7eb3f5ded3e0
+     - routed, hold repaired, filled, GDS
+     - +15.1 ps
+     - 0.0 ps
+     - +12.9 ps (FF +4.9 ps)
+     - 0
+     - 0
+     - 32,709 cells, 7,914 um2 (58%)
+     - route-01.rst
+   * - views-02
+     - 7eb3f5ded3e0
+     - views of route-06
+     -
+     -
+     -
+     -
+     -
+     - abstract 118.476 x 118.800 um
+     - views-02.rst
 
-Overflow is global placement's final density overflow. Its routability estimate found 6 overflowing tiles of
-the grid (0.01%) in place-02.
+Overflow is global placement's final density overflow in placement rows, and global routing's overflow in
+route rows. Its routability estimate found 6 overflowing tiles of the grid (0.01%) in place-02, and 463 (1.08%)
+from place-03 on, once it estimated on M2 to M6 alone.
+
+From cts-01 on, rows after the clock tree give timing with the tree propagated: cts rows at SS alone on
+placement estimates, route rows after global route at SS and FF together on its estimate, and route-06 at SS
+and FF alone on extracted wires read from SPEF. Hold is at SS unless FF is named. route-05 stopped at
+placement (place-04 describes it) and has no row. From place-03 on every run uses the same synthesized netlist.
+Its RTL hashed to 7b5994690f70 until a package constant that the slice does not read changed, and to
+7eb3f5ded3e0 after.
 
 Top level
 ---------

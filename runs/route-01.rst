@@ -77,9 +77,67 @@ Detailed route
 route-04 took 14 minutes for its first iteration (6,988 violations), 17 for its second (1,227) and was at 6
 from the eleventh iteration to the 64th, all M4 spacing at the abutting banks that place-04 describes.
 
+route-06 routed with no violation left after seven iterations (7,090, 1,023, 788, 11, 1, 1, 0) in 50 minutes.
+
+Hold after routing
+------------------
+
+The report on route-06's routed wires at FF showed hold missed on the banks' data inputs. Timing read straight
+after ``extract_parasitics`` in the same session gave -26.5 ps on 457 endpoints, but the same wires read back
+from their SPEF gave +2.7 ps, and setup at SS +15.1 ps rather than +95.6 ps. The flow's reports and views now
+read the SPEF, and sign-off reads its own extraction. ``extract_parasitics`` also drops the router's patches
+from the database in memory, and a first repair session that extracted and then routed again stopped with
+``checkConnectivity break`` on many untouched nets. Stage ``7_3_hold`` therefore extracts in a session of its
+own and repairs hold in a second one that reads the SPEF at SS and FF:
+
+.. code-block:: text
+
+   route_hold: 66 buffers added, 132 nets to route again
+   route_hold: 0 violations left, listed in build/slice/reports/route_hold_drc.rpt
+
+Every other cell is locked while the new buffers are legalized, and only the nets that they join lose their
+wires before the incremental global and detailed routing. That routing still visits the whole slice: 35
+minutes, with 278, 210, 205 and then 0 violations.
+
+Final figures
+-------------
+
+Timing at SS and FF, each corner alone, on the extracted wires of ``build/slice/final.odb`` read from SPEF,
+in the functional mode (``flow/scripts/report_timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS
+     - +15.1 ps
+     - +156.2 ps
+   * - Hold WNS
+     - +12.9 ps
+     - +4.9 ps
+   * - Failing endpoints
+     - 0
+     - 0
+
+Global routing of route-06 ended with no overflow (26.6% of the resources, 260,384 um of wire). Detailed
+routing and the hold repair left no violation and ``check_antennas`` found none. The final database has 32,709
+cells, 7,914 um2 of cells (58% with the memories), 14.3% SLVT, and fillers of each flavour in every gap.
+
+.. image:: route-06.png
+   :width: 480
+
+.. image:: route-06-detail.png
+   :width: 480
+
+The first picture shows the routed slice on M1 to M6: the two bank columns with the M5 and M6 straps over
+them, the weight memory at the bottom centre, and the denser straps over the lanes. The second shows 5 um of the
+multiply lanes above the weight memory.
+
 What was not run
 ----------------
 
-No metal-only fix of the six violations was tried, because the pins of the memories cannot move. No antenna
-repair was needed or possible: the kit's technology LEF has no antenna rules and no diode cell, and
-``check_antennas`` found nothing.
+No metal-only fix of route-04's six violations was tried, because the pins of the memories cannot move. No
+antenna repair was needed or possible: the kit's technology LEF has no antenna rules and no diode cell, and
+``check_antennas`` found nothing. The flow's reports time only the functional mode.

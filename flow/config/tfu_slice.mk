@@ -96,8 +96,9 @@ ROUTE_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
 
 # Fill
-# Fillers only, since they carry nothing but the rails and go in after routing.
-FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# Fillers only, since they carry nothing but the rails and go in after routing. Each flavour has its own, so
+# that a gap takes the implant of the cells beside it.
+FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Views
 # The top reads the slice's abstract and one timing view a corner. They come from the routed database

@@ -8,18 +8,27 @@ def log(message):
     print(f"picture: {message}", flush=True)
 
 
-# Open the stream with the kit's layer colours
+# Open the stream on a white background, without labels or the memories' empty cells
 view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("bitmap-oversampling", "2")
 view.load_layout(gds_file, True)  # noqa: F821
 view.load_layer_props(os.environ["KLAYOUT_LAYERS"])
 view.max_hier()
 
-# Show the metals and vias only
-# The cells' device layers would hide the routing under them. Numbers are the kit's GDS layers of M1 to M6
-# and V1 to V5, all of datatype 0.
-shown = {19, 20, 30, 40, 50, 60, 21, 25, 35, 45, 55}
+# Show the metals only, one colour each
+# The cells' device layers would hide the routing under them. Numbers are the kit's GDS layers of M1 to M6,
+# all of datatype 0.
+colours = {19: 0x3050c0, 20: 0xd03030, 30: 0x20a040, 40: 0xe08000, 50: 0x9040c0, 60: 0x00a0b0}
 for layer in view.each_layer():
-    layer.visible = layer.source_layer in shown and layer.source_datatype == 0
+    shown = layer.source_layer in colours and layer.source_datatype == 0
+    layer.visible = shown
+    if shown:
+        layer.fill_color = colours[layer.source_layer]
+        layer.frame_color = colours[layer.source_layer]
+        layer.dither_pattern = 2
 
 # Draw the whole slice
 box = view.cellview(0).cell.dbbox()
@@ -28,10 +37,10 @@ whole = os.path.join(folder, "routed.png")  # noqa: F821
 view.save_image(whole, 640, 640)
 log(f"wrote {whole}, {os.path.getsize(whole) // 1024} kB")
 
-# Draw a corner of the multiply lanes, 12 um square, beside the weight memory
-centre_x = box.left + 0.35 * box.width()
-centre_y = box.bottom + 0.3 * box.height()
-view.zoom_box(pya.DBox(centre_x - 6, centre_y - 6, centre_x + 6, centre_y + 6))
+# Draw a piece of the multiply lanes, 5 um square, above the weight memory
+centre_x = box.left + 0.5 * box.width()
+centre_y = box.bottom + 0.45 * box.height()
+view.zoom_box(pya.DBox(centre_x - 2.5, centre_y - 2.5, centre_x + 2.5, centre_y + 2.5))
 detail = os.path.join(folder, "routed_detail.png")  # noqa: F821
 view.save_image(detail, 640, 640)
 log(f"wrote {detail}, {os.path.getsize(detail) // 1024} kB")

@@ -6,10 +6,13 @@ set prefix $::env(STAGE_REPORTS)/$::env(REPORT_NAME)_$corner
 
 # Estimate or extract parasitics
 # One corner a session, as sign-off times it: with several loaded, some of the fast corner's arcs take the
-# slow corner's values.
+# slow corner's values. Extracted wires are read back from SPEF, since timing straight after extraction read
+# FF hold 24 ps worse than the same wires read from their SPEF (route-04's database).
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef ${prefix}.spef
+  read_spef ${prefix}.spef
 } else {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement

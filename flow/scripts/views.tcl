@@ -16,6 +16,9 @@ if {$routed} {
   set ::clock_tree_built 1
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(STAGE_REPORTS)/views_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
