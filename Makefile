@@ -113,7 +113,7 @@ $(SLICE)/5_place.odb: $(SLICE)/5_place.stamp
 	@scripts/vt_share.py $@ | tee $(SLICE)/reports/place_vt.txt
 
 # Clock tree, with the memories on the register tree
-CTS_SETTINGS = $(CLOCK_PORT) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+CTS_SETTINGS = $(CLOCK_PORT) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CLOCK_WIRE_LAYER) $(MEMORY_CLOCK_PIN) $(CLOCK_GATES)
 
 $(SLICE)/6_1_tree.stamp: $(SLICE)/5_place.odb FORCE
