@@ -51,6 +51,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Power-virus workload
+# Power and IR drop are judged on the virus run, between the times that it prints once every slice runs 31x31
+# kernels with the fill port at its highest sustained rate.
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 # Hardened slice, placed eight times
 [[macro]]
 name = "tfu_slice"

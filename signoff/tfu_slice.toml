@@ -92,6 +92,14 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# Power-virus workload
+# Power and IR drop are judged on the virus run, between the times that it prints once every slice runs 31x31
+# kernels with the fill port at its highest sustained rate.
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 # Scan
 # The RTL carries the scan ports with scan_out tied low. The flow swaps in scan flops before the floorplan and,
 # after global placement, stitches six chains by location from a buffer at each scan_in pin to the buffer
