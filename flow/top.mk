@@ -23,10 +23,13 @@ TOP_SLICE_LIB ?= $(or $(wildcard $(TOP_SLICE_VIEWS)/tfu_slice_slow.lib),$(TOP_BU
 TOP_STAND_INS = $(filter $(TOP_BUILD)/stand_in/%,$(TOP_SLICE_LEF) $(TOP_SLICE_LIB))
 
 # Synthesis
-# The slice is a black box, declared by its Liberty. ABC's target is the slice's, from the same period.
+# The slice is a black box, declared by its Liberty. ABC's delay leaves out the scan flops, the wires and
+# the repair buffers that placement adds. In run top-place-10 the normalizer's carry chain arrived at 774 ps
+# on the synthesized netlist and at 1,099 ps once placed, so the top's target is 600 ps rather than the
+# slice's 700 ps. It leaves about 200 ps of the period to placement.
 TOP_NETLIST ?= $(TOP_BUILD)/synth/1_synth.v
 TOP_RTL_FILES = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
-TOP_SYNTH_DELAY_PS ?= 700
+TOP_SYNTH_DELAY_PS ?= 600
 TOP_PLANNED_CELLS ?= 16000
 
 # Floorplan

@@ -219,7 +219,8 @@ Top level
 Each row is one run of the flow on the top. The RTL column hashes ``rtl/common/*.sv`` and ``rtl/top/*.sv`` in
 the same way. Figures that rest on the stand-in slice abstract are estimates. From top-synth-02 on, the top reads
 the slice's placement-stage views of run views-01 (ideal clocks inside the slice, typical-only memories), so its
-timing figures are estimates too. Timing is at SS with ideal clocks, the 5% derates and 30 ps of setup
+timing figures are estimates too. From top-place-10 on it reads the routed slice's views of run views-02, whose
+clock tree paths the top's ideal clocks do not yet cancel. Timing is at SS with ideal clocks, the 5% derates and 30 ps of setup
 uncertainty, on placement estimates of the wires, in the constraints' flow mode. Overflow is global placement's
 final density overflow. Area counts the top's own cells, without the slices and taps.
 
@@ -376,3 +377,33 @@ final density overflow. Area counts the top's own cells, without the slices and 
      - not routed
      - 52,740 cells
      - top-place-09.rst
+   * - top-place-10
+     - b57ca04f2962
+     - detailed placement, routed slice views
+     - -450.1 ps
+     - -221,030.2 ps
+     - +13.7 ps
+     - 0.099
+     - not routed
+     - 52,245 cells
+     - top-place-10.rst
+   * - top-place-11
+     - 3f1b931fc159
+     - detailed placement
+     - -316.4 ps
+     - -19,726.7 ps
+     - +13.5 ps
+     - 0.100
+     - not routed
+     - 51,369 cells
+     - top-place-11.rst
+   * - top-place-12
+     - 3f1b931fc159
+     - detailed placement, result port control moved to its pins
+     - -1,893.1 ps
+     - -4,801,056.6 ps
+     - +13.5 ps
+     - 0.100
+     - not routed
+     - 51,495 cells
+     - top-place-12.rst

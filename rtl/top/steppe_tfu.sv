@@ -226,7 +226,10 @@ module steppe_tfu
 
     // Reset flop beside the slice
     // The slice enters and leaves reset one cycle after the top. The top is still in reset when the
-    // slice's last outputs arrive, and no command can reach the slice before it is out.
+    // slice's last outputs arrive, and no command can reach the slice before it is out. Synthesis merges
+    // equal flops, and the merged one would drive all eight slices across the L, so the keep attribute on
+    // the flop itself holds the eight apart.
+    (* keep *)
     always_ff @(posedge clk) begin
       slice_rst_n <= core_rst_n;
     end

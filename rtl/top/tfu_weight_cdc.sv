@@ -69,6 +69,12 @@ module tfu_weight_cdc (
 
   assign take = request_sync && !ack && enable;
 
+  // The word is captured as soon as a new request is seen, also while BIST holds the broadcast, so
+  // that the 72 capture enables do not wait for the BIST control at the hub. Only wgt_valid waits.
+  logic capture;
+
+  assign capture = request_sync && !ack;
+
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
       ack <= 1'b0;
@@ -84,7 +90,7 @@ module tfu_weight_cdc (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (capture) begin
       wgt_addr <= held_addr;
       wgt_data <= held_data;
     end
