@@ -940,7 +940,7 @@ register launching and the spine flop capturing.
    * - Wire and repeaters to the slice pin, up to 32 um of spine and channel
      - 50 ps
      -
-   * - Clock arrival difference between the levels, the largest that sign-off allows at port registers
+   * - Clock arrival difference between the levels, which the top's clock tree must hold
      - 30 ps
      -
    * - Port buffer (BUFx2)
