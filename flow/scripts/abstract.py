@@ -42,10 +42,21 @@ def subtract(base, holes):
     return rects
 
 
+def clearance(layer, size):
+    """Returns the distance that clears a pin of its layer's cover, in whole pitches of the layer."""
+    # The kit sets USEMINSPACING OBS OFF, so the router spaces a wire from the cover as from wide metal. On M4 to
+    # M7 that is 0.072 um, more than one pitch, and a pin cleared by one pitch has no access point (DRT-0073).
+    pitch = layer.getPitch()
+    spacing = layer.getSpacing(size, size)
+    return pitch * max(1, -(-spacing // pitch))
+
+
 def open_obstructions(text, block, pins):
-    """Clears each pin of its layer's cover obstruction by one track pitch, so that the top can reach it."""
+    """Clears each pin of its layer's cover obstruction, so that the top can reach it."""
     tech = block.getTech()
     units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    size = max(die.dx(), die.dy())
     section = re.search(r"^  OBS\n(.*?)^  END\n", text, re.S | re.M)
     if section is None:
         fail(STAGE, "the abstract has no obstructions")
@@ -54,10 +65,10 @@ def open_obstructions(text, block, pins):
         covers = [tuple(round(float(value) * units) for value in rect.split())
                   for rect in re.findall(r"RECT\s+(.*?) ;", body)]
         if layer in pins:
-            pitch = tech.findLayer(layer).getPitch()
-            holes = [(x0 - pitch, y0 - pitch, x1 + pitch, y1 + pitch) for x0, y0, x1, y1 in pins[layer]]
+            space = clearance(tech.findLayer(layer), size)
+            holes = [(x0 - space, y0 - space, x1 + space, y1 + space) for x0, y0, x1, y1 in pins[layer]]
             covers = [rect for cover in covers for rect in subtract(cover, holes)]
-            log(STAGE, f"{layer}: {len(pins[layer])} pins cleared by {microns(block, pitch):.3f} um, "
+            log(STAGE, f"{layer}: {len(pins[layer])} pins cleared by {microns(block, space):.3f} um, "
                 f"{len(covers)} obstruction rectangles")
         lines.append(f"    LAYER {layer} ;\n")
         for rect in covers:

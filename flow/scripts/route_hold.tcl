@@ -51,9 +51,31 @@ if {$placement_log ne ""} {
   error "route_hold: check_placement found illegal cells"
 }
 
-# Remove the wires of every net that a new buffer joins
-set ripped {}
+# Remove the wires of every net that a new buffer joins, or that a cell beside it joins
+# A new buffer can cover the access point that a neighbour's existing wire uses. The first run of this stage
+# then stopped after 26 minutes with DRT-1231 on a flop's scan enable beside a new buffer, a net that it had not
+# touched, so the neighbours' nets are routed again too.
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set boxes {}
 foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend touched $inst
+      break
+    }
+  }
+}
+set ripped {}
+foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -65,7 +87,7 @@ foreach inst $added {
     }
   }
 }
-puts "route_hold: [llength $added] buffers added, [dict size $ripped] nets to route again"
+puts "route_hold: [llength $added] buffers added, [llength $touched] cells on and beside them, [dict size $ripped] nets to route again"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
