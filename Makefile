@@ -289,3 +289,44 @@ check-scan-shift: LEVEL ?= slice
 check-scan-shift:
 	@scripts/scan_shift.py --database "$(SCAN_SHIFT_DATABASE)" $(SCAN_SHIFT_BLOCKS) \
 	  $(if $(SCAN_SHIFT_LISTING),--listing $(SCAN_SHIFT_LISTING)) --work build/own_checks/scan_shift/$(LEVEL)
+include flow/top_route.mk
+include flow/power.mk
+
+# Whole sign-off
+# Rebuilds every level from the checkout to GDS and views, runs the sign-off command on the slice and then on
+# the top, each whole and recording its main figures in runs/signoff.csv, and then the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_STEPS := signoff-slice signoff-top check-scan-shift-slice check-scan-shift-top check-reset-x flat-timing \
+  clock-skew flat-ir ir-maps activity-map check-floorplan-final vt-share-final
+.PHONY: signoff signoff-slice signoff-top check-scan-shift-slice check-scan-shift-top check-floorplan-final \
+  vt-share-final
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-slice: slice-final slice-views
+	signoff run signoff/tfu_slice.toml -j $(SIGNOFF_THREADS) --record
+
+signoff-top: top-final top-views
+	signoff run signoff/steppe_tfu.toml -j $(SIGNOFF_THREADS) --record
+
+check-scan-shift-slice:
+	@$(MAKE) --no-print-directory check-scan-shift LEVEL=slice
+
+check-scan-shift-top:
+	@$(MAKE) --no-print-directory check-scan-shift LEVEL=top
+
+check-floorplan-final:
+	@$(OPENDB_PYTHON) scripts/check_floorplan.py --slice $(SLICE)/final.odb --top $(TOP_BUILD)/final.odb
+
+vt-share-final:
+	@scripts/vt_share.py $(SLICE)/final.odb
+	@scripts/vt_share.py $(TOP_BUILD)/final.odb
+include flow/checks.mk

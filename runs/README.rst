@@ -407,3 +407,23 @@ final density overflow. Area counts the top's own cells, without the slices and 
      - not routed
      - 51,495 cells
      - top-place-12.rst
+   * - top-route-01
+     - 7eb3f5ded3e0
+     - clock tree and repair, stopped in hold repair
+     - -204.1 ps
+     -
+     - -104.6 ps
+     -
+     - not routed
+     -
+     - top-route-01.rst
+   * - top-cts-02
+     - 3f1b931fc159
+     - clock tree balanced by gate and leaf, repair
+     - -185.3 ps
+     -
+     - +5.6 ps
+     -
+     - not routed
+     - 65,823 cells
+     - top-cts-02.rst

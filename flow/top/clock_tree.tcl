@@ -1,0 +1,428 @@
+# Top clock tree
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/constraints.tcl
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set reports $::env(STAGE_REPORTS)
+source [file dirname [info script]]/rows.tcl
+
+# Estimate clock wires on M5
+# The kit's clock estimate of 51 ohm/um is that of the lowest layers, and the tree's long wires run higher.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Take the slices off the clock
+# The tree builder would put them on a macro tree of its own, clocked apart from the top's flops. They are hung
+# on the tree below, at a point that allows for their own latency.
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set slices {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $::env(SLICE_CLOCK_PIN)]
+  if {[$pin getNet] ne $clock_net} {
+    error "clock_tree: [$inst getName] is not clocked by $::env(CLOCK_PORT)"
+  }
+  $pin disconnect
+  lappend slices $inst
+}
+puts "clock_tree: [llength $slices] slices taken off $::env(CLOCK_PORT)"
+
+# Build the tree
+# The builder balances the clock gates' branches against the ungated flops by their insertion delay. Without it
+# (-no_insertion_delay) each gated group came after the ungated flops by its gate's own subtree, up to 490 ps
+# in run top-route-01. Clusters of 30 flops within 50 um, buffers kept off the slices, and trunk buffers 80 um
+# apart gave the narrowest spread of the arrivals at SS in run top-cts-02 (740 to 960 ps).
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -obstruction_aware -repair_clock_nets
+
+# Legalize the tree's buffers
+# The builder places buffers over the slices and the notch too, and the legalizer would drop some of them far
+# away, so each goes to the nearest row first.
+proc legalize {} {
+  lassign [move_stranded_cells nearest] count mean
+  puts [format "clock_tree: moved %d cells from blocked ground, %.1f um on average" $count $mean]
+  detailed_placement
+  utl::teeStringBegin
+  check_placement -verbose
+  set placement_log [string trim [utl::teeStringEnd]]
+  if {$placement_log ne ""} {
+    error "clock_tree: check_placement found illegal cells"
+  }
+}
+legalize
+
+# Check the clock gates
+# The tree builder clones a gate whose flops lie far apart. A clone shares its gate's enable and test enable,
+# so it adds no function.
+set gates {}
+set clones {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enables [list [[$inst findITerm ENA] getNet] [[$inst findITerm SE] getNet]]
+  if {[string match clone_* [$inst getName]]} {
+    lappend clones $inst $enables
+  } else {
+    dict set gates $enables [$inst getName]
+  }
+}
+if {[dict size $gates] != $::env(CLOCK_GATES)} {
+  error "clock_tree: [dict size $gates] clock gates, not the RTL's $::env(CLOCK_GATES)"
+}
+foreach {clone enables} $clones {
+  if {![dict exists $gates $enables]} {
+    error "clock_tree: [$clone getName] has no gate with its enables"
+  }
+}
+puts "clock_tree: the RTL's [dict size $gates] clock gates are kept, with [expr {[llength $clones] / 2}] clones"
+
+# Time the tree
+# Clocks are propagated first: with ideal clocks the estimate leaves the clock nets without wires, and the tree
+# then reads about half as late as it is.
+proc time_tree {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+time_tree
+
+# Give the clock arrival at a pin, midway between early and late, in ps
+proc arrival {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+# Find the STA pin of a database pin
+proc sta_pin {iterm} {
+  get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+}
+
+# Group the registers by the gate or the leaf above them
+# A gated group is moved against the others by hanging its gate on an earlier net or padding it. The builder's
+# own tree spread the ungated flops over 280 ps at SS, those in the short leg's channel last (run
+# top-cts-02), so each ungated leaf buffer is a group of its own and is moved in the same way.
+proc group_registers {} {
+  set groups {}
+  foreach pin [all_registers -clock $::env(CLOCK_PORT) -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set leaf [[$iterm getNet] getFirstOutput]
+    set net [$iterm getNet]
+    set group ""
+    while {$group eq ""} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set group [expr {$leaf eq "NULL" ? "port" : [[$leaf getInst] findITerm A]}]
+      } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set group [[$driver getInst] findITerm CLK]
+      } else {
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    dict lappend groups $group [arrival $pin]
+  }
+  return $groups
+}
+
+# Measure each group's mean arrival, and the mean of every register
+proc group_means {groups} {
+  set means {}
+  dict for {group times} $groups {
+    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+proc register_mean {groups} {
+  set times [concat {*}[dict values $groups]]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set groups [group_registers]
+set means [group_means $groups]
+set ungated [register_mean $groups]
+puts [format "clock_tree: %d groups from %.1f to %.1f ps, registers at %.1f ps on average" \
+  [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
+  [tcl::mathfunc::max {*}[dict values $means]] $ungated]
+
+# Read the slice's own latency
+# The slice's view gives its tree as the clock tree paths of its clock pin. The mean of the shortest and the
+# longest stands for its registers.
+set file [open $::env(SLICE_SLOW_LIB)]
+set text [read $file]
+close $file
+set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
+foreach {whole side value} [regexp -all -inline $pattern $text] {
+  set slice_$side $value
+}
+if {![info exists slice_min] || ![info exists slice_max]} {
+  error "clock_tree: $::env(SLICE_SLOW_LIB) has no clock tree paths"
+}
+set slice_latency [expr {($slice_min + $slice_max) / 2.0}]
+puts [format "clock_tree: slice latency %.1f to %.1f ps, taken as %.1f ps" $slice_min $slice_max $slice_latency]
+
+# Hang a clock pin on a net
+# The pin gets a branch buffer beside the net's driver and a buffer of its own beside it, and the long wire
+# between them is repaired later.
+set buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
+set buffer_width [$buffer_master getWidth]
+set branches {}
+proc hang {pin net name} {
+  global block buffer_master buffer_width branches
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    lassign [[$block findBTerm $::env(CLOCK_PORT)] getFirstPinLocation] found x y
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  lassign [nearest_row_point $x $y $buffer_width] branch_x branch_y
+  set branch [odb::dbInst_create $block $buffer_master ${name}_branch]
+  set branch_net [odb::dbNet_create $block ${name}_branch]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $net
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation $branch_x $branch_y
+  $branch setPlacementStatus PLACED
+  set box [$pin getBBox]
+  lassign [nearest_row_point [$box xCenter] [$box yCenter] $buffer_width] pin_x pin_y
+  set feed [odb::dbInst_create $block $buffer_master ${name}_feed]
+  set feed_net [odb::dbNet_create $block $name]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $branch_net
+  [$feed findITerm Y] connect $feed_net
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  $pin connect $feed_net
+  $feed setLocation $pin_x $pin_y
+  $feed setPlacementStatus PLACED
+  dict set branches $pin $branch
+}
+
+# Move a hung pin's branch to another net, beside that net's driver
+proc rehang {pin net} {
+  global branches block buffer_width
+  set branch [dict get $branches $pin]
+  set input [$branch findITerm A]
+  if {[$input getNet] eq $net} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    lassign [[$block findBTerm $::env(CLOCK_PORT)] getFirstPinLocation] found x y
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  $input disconnect
+  $input connect $net
+  $branch setLocation {*}[nearest_row_point $x $y $buffer_width]
+  return 1
+}
+
+# Find the taps
+# A tap is a net of the builder's tree, reached from the port through buffers alone, above the gates.
+set port_load [lindex [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+set taps [list [list $clock_net [arrival [sta_pin $port_load]] \
+  {*}[lrange [[$block findBTerm $::env(CLOCK_PORT)] getFirstPinLocation] 1 2]]]
+set pending [list $clock_net]
+set seen {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend taps [list $net [arrival [sta_pin $driver]] $x $y]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend pending $output
+    }
+  }
+}
+puts "clock_tree: [llength $taps] taps on the tree above the gates"
+
+# Choose the latest tap that reaches a pin early enough
+# The estimate allows the branch and the pin's buffer, 25 ps each, and 0.4 ps/um of wire repeated every 100 um
+# on M5. With none early enough, the port serves.
+set buffer_ps 25.0
+set wire_ps_um 0.4
+proc choose_tap {pin target} {
+  global taps units buffer_ps wire_ps_um clock_net
+  set box [$pin getBBox]
+  set best [list $clock_net -1]
+  foreach tap $taps {
+    lassign $tap net time x y
+    set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($units)}]
+    set estimate [expr {$time + 2 * $buffer_ps + $wire_ps_um * $distance}]
+    if {$estimate <= $target && $estimate > [lindex $best 1]} {
+      set best [list $net $estimate]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Hang the slices and the late gated groups
+# A slice aims at the registers' mean less its own latency. A group aims at that mean too, so its gate or leaf
+# moves earlier by as much as the group is late.
+set target $ungated
+set slice_target [expr {$target - $slice_latency}]
+proc safe_name {inst} {
+  string map {\\ {} [ _ ] _ . _ / _} [$inst getName]
+}
+foreach slice $slices {
+  set pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]
+  hang $pin [choose_tap $pin $slice_target] [safe_name $slice]_clock
+}
+set pad_ps 18.0
+set tolerance 8.0
+set gates_hung {}
+dict for {group mean} $means {
+  if {$group eq "port" || $mean - $target <= $tolerance} continue
+  set gate_target [expr {[arrival [sta_pin $group]] - ($mean - $target)}]
+  hang $group [choose_tap $group $gate_target] [safe_name [$group getInst]]_clock
+  lappend gates_hung $group
+}
+puts "clock_tree: [llength $slices] slices and [llength $gates_hung] gates hung on the tree"
+
+# Repair the long wires to the hung pins
+# Parasitics are estimated first, since the pins were moved in the database alone.
+time_tree
+repair_clock_nets -max_wire_length $::env(CLOCK_REPEATER_UM)
+time_tree
+
+# Measure the slices
+proc slice_arrivals {} {
+  global slices
+  set times {}
+  foreach slice $slices {
+    dict set times $slice [arrival [sta_pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]]]
+  }
+  return $times
+}
+
+# Hang late slices and gates again, earlier by as much as they are late
+foreach round {1 2 3} {
+  set means [group_means [group_registers]]
+  set slice_times [slice_arrivals]
+  set moved 0
+  set worst 0
+  dict for {slice time} $slice_times {
+    set pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]
+    set error [expr {$time - $slice_target}]
+    set worst [expr {max($worst, $error)}]
+    if {$error > $tolerance} {
+      incr moved [rehang $pin [choose_tap $pin [expr {$slice_target - 2 * $error}]]]
+    }
+  }
+  foreach group $gates_hung {
+    # A repeater on a leaf's own wires starts a group of its own, and the leaf's group is then gone
+    if {![dict exists $means $group]} continue
+    set error [expr {[dict get $means $group] - $target}]
+    set worst [expr {max($worst, $error)}]
+    if {$error > $tolerance} {
+      set gate_target [expr {[arrival [sta_pin $group]] - 2 * $error}]
+      incr moved [rehang $group [choose_tap $group $gate_target]]
+    }
+  }
+  puts [format "clock_tree: round %d, latest hung pin %.1f ps late, %d hung again" $round $worst $moved]
+  if {!$moved} break
+  time_tree
+  repair_clock_nets -max_wire_length $::env(CLOCK_REPEATER_UM)
+  time_tree
+}
+
+# Delay the top's tree when a slice on the port is still late
+# A slice clocked late against the top's flops would miss hold on its outputs.
+set pad_master [$db findMaster $::env(CLOCK_PAD_BUFFER)]
+set padded 0
+proc pad {pins count} {
+  global pad_master padded block
+  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    lassign [[$block findBTerm $::env(CLOCK_PORT)] getFirstPinLocation] found x y
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell [$pad_master getName] -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_pad_$padded \
+      -net_name clock_pad_$padded
+    incr padded
+  }
+}
+set late [expr {[tcl::mathfunc::max {*}[dict values $slice_times]] - $slice_target}]
+if {$late > $tolerance} {
+  set root_loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *_branch [[$iterm getInst] getName]]} {
+      lappend root_loads [sta_pin $iterm]
+    }
+  }
+  pad $root_loads [expr {int(ceil($late / $pad_ps))}]
+  time_tree
+  set target [register_mean [group_registers]]
+  set slice_target [expr {$target - $slice_latency}]
+  puts [format "clock_tree: the latest slice was %.1f ps late, so the tree's root is padded to %.1f ps" \
+    $late $target]
+}
+
+# Pad the early groups and slices
+# Delay buffers go ahead of a gate's clock pin and ahead of a slice's clock pin, in two rounds, the second on
+# the measured result of the first.
+foreach round {1 2} {
+  set means [group_means [group_registers]]
+  set slice_times [slice_arrivals]
+  dict for {group mean} $means {
+    set count [expr {int(round(($target - $mean) / $pad_ps))}]
+    if {$group ne "port" && $target - $mean > $tolerance && $count > 0} {
+      pad [sta_pin $group] $count
+    }
+  }
+  dict for {slice time} $slice_times {
+    set count [expr {int(round(($slice_target - $time) / $pad_ps))}]
+    if {$slice_target - $time > $tolerance && $count > 0} {
+      pad [sta_pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]] $count
+    }
+  }
+  time_tree
+  puts "clock_tree: pad round $round, $padded pad buffers"
+}
+legalize
+time_tree
+
+# Report the groups, the slices and the mean
+set groups [group_registers]
+set means [group_means $groups]
+set mean [mean_clock_arrival $::env(CLOCK_PORT)]
+set lines [list [format "target_ps %.1f" $target] [format "mean_arrival_ps %.1f" $mean] \
+  [format "slice_latency_ps %.1f" $slice_latency] [format "slice_target_ps %.1f" $slice_target] \
+  "pad_buffers $padded"]
+dict for {group times} $groups {
+  set name $group
+  if {$group ne "port"} {
+    set name [get_full_name [sta_pin $group]]
+  }
+  lappend lines [format "group %s registers %d mean %.1f min %.1f max %.1f" $name [llength $times] \
+    [dict get $means $group] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+dict for {slice time} [slice_arrivals] {
+  lappend lines [format "slice %s pin %.1f with latency %.1f" [$slice getName] $time [expr {$time + $slice_latency}]]
+}
+set file [open $reports/clock_tree.txt w]
+puts $file [join $lines "\n"]
+close $file
+foreach line $lines {
+  puts "clock_tree: $line"
+}
+report_clock_skew > $reports/clock_skew.txt
+report_clock_latency > $reports/clock_latency.txt
+
+write_db $::env(STAGE_OUTPUT)
+puts "clock_tree: wrote $::env(STAGE_OUTPUT)"

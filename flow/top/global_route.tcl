@@ -1,0 +1,62 @@
+# Top global routing
+# As the slice flow's stage, with each repair buffer moved to the nearest row before legalization.
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_dont_use $::env(DONT_USE)
+set reports $::env(STAGE_REPORTS)
+source [file dirname [info script]]/rows.tcl
+
+# Route M2 to M7, the clock on M4 to M7
+# The specification gives the top M1 to M7, and M1 holds only the cells' own pins. M8 and M9 carry only power.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# Route and report congestion
+pin_access
+# Stop after a bounded number of rounds against overflow: the router left on the placed top was still at its
+# 17th extra round after 48 minutes, and what overflow is left is reported and goes to detailed routing.
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $::env(GRT_ITERATIONS) \
+  -allow_congestion -verbose
+
+# Read the constraints against the routed estimate
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on the routed estimate, legalize and route the changed nets again
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) -verbose
+# Hold repair stops at its buffer limit (RSZ-0060) while the tree's skew at FF leaves thousands of misses, so
+# the stage goes on with the buffers placed so far and the misses stay in the reports.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
+    -verbose} message]} {
+  puts "global_route: hold repair stopped: $message"
+}
+lassign [move_stranded_cells nearest] count mean
+puts [format "global_route: moved %d cells from blocked ground, %.1f um on average" $count $mean]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+utl::teeStringBegin
+check_placement -verbose
+set placement_log [string trim [utl::teeStringEnd]]
+if {$placement_log ne ""} {
+  error "global_route: check_placement found illegal cells"
+}
+
+# Report
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::teeFileBegin $reports/global_route_area.txt
+report_design_area
+utl::teeFileEnd
+
+write_db $::env(STAGE_OUTPUT)
+puts "global_route: wrote $::env(STAGE_OUTPUT)"

@@ -1,0 +1,38 @@
+# Picture of the routed top
+import os
+
+import pya
+
+
+def log(message):
+    print(f"picture: {message}", flush=True)
+
+
+# Open the stream on a white background, without labels or the memories' empty cells
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("bitmap-oversampling", "2")
+view.load_layout(gds_file, True)  # noqa: F821
+view.load_layer_props(os.environ["KLAYOUT_LAYERS"])
+view.max_hier()
+
+# Show the metals only, one colour each
+# The cells' device layers would hide the routing under them. Numbers are the kit's GDS layers of M1 to M7,
+# all of datatype 0. M8 and M9 carry only the supplies and would cover everything else.
+colours = {19: 0x3050c0, 20: 0xd03030, 30: 0x20a040, 40: 0xe08000, 50: 0x9040c0, 60: 0x00a0b0, 70: 0x806040}
+for layer in view.each_layer():
+    shown = layer.source_layer in colours and layer.source_datatype == 0
+    layer.visible = shown
+    if shown:
+        layer.fill_color = colours[layer.source_layer]
+        layer.frame_color = colours[layer.source_layer]
+        layer.dither_pattern = 2
+
+# Draw the whole top
+box = view.cellview(0).cell.dbbox()
+view.zoom_box(box)
+whole = os.path.join(folder, "routed.png")  # noqa: F821
+view.save_image(whole, 800, round(800 * box.height() / box.width()))
+log(f"wrote {whole}, {os.path.getsize(whole) // 1024} kB")

@@ -1,0 +1,117 @@
+# Hold repair on the routed top
+# As the slice flow's stage, with each new buffer moved to the nearest row before legalization: repair puts a
+# buffer beside the pin it serves, and a slice's pins lie inside its placement blockage. Violations that remain
+# are listed in the report and left to sign-off, as in the top's detailed routing.
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+source [file dirname [info script]]/rows.tcl
+
+# Read the routed wires for every corner
+# The kit has one set of extraction rules, so every corner reads the same SPEF.
+foreach corner $::env(STAGE_CORNERS) {
+  read_spef -corner $corner $::env(STAGE_SPEF)
+}
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/constraints.tcl
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# Note the cells before repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Repair hold with the routed parasitics
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+global_route -start_incremental
+# Hold repair stops at its buffer limit (RSZ-0060) while the tree's skew at FF leaves thousands of misses, so
+# the stage goes on with the buffers placed so far and the misses stay in the reports.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
+    -verbose} message]} {
+  puts "route_hold: hold repair stopped: $message"
+}
+
+# Legalize the new buffers alone
+# Every other placed cell is locked, so that no routed cell moves.
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+lassign [move_stranded_cells nearest] count mean
+puts [format "route_hold: moved %d new buffers from blocked ground, %.1f um on average" $count $mean]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::teeStringBegin
+check_placement -verbose
+set placement_log [string trim [utl::teeStringEnd]]
+if {$placement_log ne ""} {
+  error "route_hold: check_placement found illegal cells"
+}
+
+# Remove the wires of every net that a new buffer joins, or that a cell beside it joins
+# A new buffer can cover the access point that a neighbour's existing wire uses, and the router then stops with
+# DRT-1231 on a net that the repair did not touch (the slice's run route-07).
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend touched $inst
+      break
+    }
+  }
+}
+set ripped {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $ripped [$net getName]]} continue
+    dict set ripped [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "route_hold: [llength $added] buffers added, [llength $touched] cells on and beside them, [dict size $ripped] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+detailed_route -output_drc $reports/route_hold_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# Count the router's violations
+set file [open $reports/route_hold_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "route_hold: $violations violations left, listed in $reports/route_hold_drc.rpt"
+set antennas [check_antennas -report_file $reports/antennas_hold.txt]
+if {$antennas} {
+  error "route_hold: $antennas nets break antenna rules"
+}
+
+write_db $::env(STAGE_OUTPUT)
+puts "route_hold: wrote $::env(STAGE_OUTPUT)"

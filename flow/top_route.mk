@@ -1,0 +1,173 @@
+# Top level steppe_tfu from placement to GDS and views
+
+# Slice views for every corner
+# The stages read the slice's timing view of each corner they load, and the stream merges its GDS. As in the
+# placement stages, the views stay out of the prerequisites and their stamps hash them instead.
+TOP_SLICE_SLOW_LIB = $(TOP_SLICE_VIEWS)/tfu_slice_slow.lib
+TOP_SLICE_TYPICAL_LIB = $(TOP_SLICE_VIEWS)/tfu_slice_typical.lib
+TOP_SLICE_FAST_LIB = $(TOP_SLICE_VIEWS)/tfu_slice_fast.lib
+TOP_SLICE_VIEW_LEF = $(TOP_SLICE_VIEWS)/tfu_slice.lef
+TOP_SLICE_GDS = $(TOP_SLICE_VIEWS)/tfu_slice.gds
+TOP_SLICE_VIEW_LIBS = $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_TYPICAL_LIB) $(TOP_SLICE_FAST_LIB)
+
+# Clock tree
+# The RTL's clock gates, the spacing of the trunk's buffers in um, and the buffer that pads early groups of
+# registers and slices
+TOP_CLOCK_GATES := 19
+TOP_CTS_BUFFER_DISTANCE := 80
+TOP_CTS_CLUSTER_SIZE := 30
+TOP_CTS_CLUSTER_DIAMETER := 50
+# Repeaters on the wires to the slices and the moved gates, at most this far apart in um
+TOP_CLOCK_REPEATER_UM := 100
+TOP_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
+TOP_CTS_SETTINGS = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) \
+	$(CLOCK_WIRE_LAYER) $(TOP_CLOCK_GATES) $(TOP_CTS_BUFFER_DISTANCE) $(TOP_CLOCK_REPEATER_UM) $(TOP_CLOCK_PAD_BUFFER)
+
+# Repair and routing, with the slice flow's margins, fanout limit, adjustment and iterations
+# TOP_REPAIR_TNS is the share of failing endpoints, in percent, whose setup is repaired beyond the worst.
+TOP_REPAIR_CORNERS := slow fast
+TOP_REPAIR_TNS ?= 20
+# Hold buffers may add at most this share of the cells, in percent
+TOP_HOLD_BUFFER_PCT := 30
+TOP_REPAIR_SETTINGS = $(TOP_REPAIR_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(TOP_REPAIR_TNS) \
+	$(TOP_HOLD_BUFFER_PCT)
+# Rounds of global routing against overflow, and of detailed routing
+TOP_GRT_ITERATIONS := 10
+TOP_ROUTE_ITERATIONS := 20
+TOP_ROUTE_SETTINGS = $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(TOP_GRT_ITERATIONS)
+
+# Views: one timing view a corner, in the functional mode
+TOP_VIEW_CORNERS := slow typical fast
+TOP_VIEWS := $(TOP_BUILD)/views
+
+# Stage environment
+# Each corner's cell libraries carry the slice's view of that corner, so a session with several corners times
+# each slice by the right one.
+TOP_ROUTE_ENV = $(TOP_ENV) STAGE_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_BUILD)/reports \
+	SS_LIBS="$(SS_LIBS) $(TOP_SLICE_SLOW_LIB)" TT_LIBS="$(TT_LIBS) $(TOP_SLICE_TYPICAL_LIB)" \
+	FF_LIBS="$(FF_LIBS) $(TOP_SLICE_FAST_LIB)" SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_PORT=clk SLICE_CLOCK_PIN=clk \
+	CLOCK_GATES=$(TOP_CLOCK_GATES) CTS_BUFFER_DISTANCE=$(TOP_CTS_BUFFER_DISTANCE) TOP_CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) TOP_CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) CLOCK_REPEATER_UM=$(TOP_CLOCK_REPEATER_UM) CLOCK_PAD_BUFFER=$(TOP_CLOCK_PAD_BUFFER) REPAIR_TNS_PCT=$(TOP_REPAIR_TNS) HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
+	GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	DESIGN=steppe_tfu
+TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_SLICE_VIEW_LIBS) flow/scripts/constraints.tcl $(TCL_INPUTS)
+
+.PHONY: top-cts top-route-global top-route top-final top-views
+
+# Clock tree, with the slices hung on it after
+$(TOP_BUILD)/5_1_tree.stamp: $(TOP_BUILD)/4_place.odb FORCE | $(TOP_BUILD)/reports
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_CTS_SETTINGS)" $< $(TOP_ROUTE_INPUTS) \
+	  flow/top/clock_tree.tcl flow/top/rows.tcl
+
+$(TOP_BUILD)/5_1_tree.odb: $(TOP_BUILD)/5_1_tree.stamp
+	@$(RUN) top_clock_tree $(TOP_BUILD)/logs/5_1_tree.log env STAGE_INPUT=$(TOP_BUILD)/4_place.odb STAGE_OUTPUT=$@ \
+	  $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/clock_tree.tcl
+
+# Timing repair against the built tree, setup at SS and hold at SS and FF
+$(TOP_BUILD)/5_cts.stamp: $(TOP_BUILD)/5_1_tree.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(CLOCK_WIRE_LAYER) $(TOP_REPAIR_SETTINGS)" $< $(TOP_ROUTE_INPUTS) \
+	  flow/top/repair_timing.tcl flow/top/rows.tcl
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp
+	@$(RUN) top_repair_timing $(TOP_BUILD)/logs/5_2_repair.log env STAGE_INPUT=$(TOP_BUILD)/5_1_tree.odb \
+	  STAGE_OUTPUT=$@ STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/repair_timing.tcl
+	@scripts/vt_share.py $@ | tee $(TOP_BUILD)/reports/cts_vt.txt
+
+# Timing reports at SS and at FF, each corner alone, by the slice flow's script
+# They write reports only, so they are kept out of the stages' stamps.
+TOP_REPORT_INPUTS = flow/scripts/report_timing.tcl flow/scripts/report_paths.tcl $(TOP_ROUTE_INPUTS)
+
+$(TOP_BUILD)/reports/cts_timing.txt: $(TOP_BUILD)/5_cts.odb $(TOP_REPORT_INPUTS) | $(TOP_BUILD)/reports
+	@for corner in slow fast; do \
+	  $(RUN) top_report_cts_$$corner $(TOP_BUILD)/logs/5_3_report_$$corner.log env STAGE_INPUT=$< \
+	    STAGE_CORNERS=$$corner REPORT_NAME=cts REPORT_PARASITICS=estimated $(TOP_ROUTE_ENV) $(TOP_OPENROAD) \
+	    flow/scripts/report_timing.tcl || exit 1; \
+	done
+	@grep -H . $(TOP_BUILD)/reports/cts_slow_summary.txt $(TOP_BUILD)/reports/cts_fast_summary.txt > $@
+
+top-cts: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/reports/cts_timing.txt
+
+# Global routing, with repair on its estimate
+$(TOP_BUILD)/6_1_grt.stamp: $(TOP_BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ROUTE_SETTINGS) $(TOP_REPAIR_SETTINGS)" $< $(TOP_ROUTE_INPUTS) \
+	  flow/top/global_route.tcl flow/top/rows.tcl
+
+$(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/6_1_grt.stamp
+	@$(RUN) top_global_route $(TOP_BUILD)/logs/6_1_grt.log env STAGE_INPUT=$(TOP_BUILD)/5_cts.odb STAGE_OUTPUT=$@ \
+	  STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/global_route.tcl
+
+top-route-global: $(TOP_BUILD)/6_1_grt.odb
+
+# Detailed routing, by the slice flow's script
+$(TOP_BUILD)/6_2_route.stamp: $(TOP_BUILD)/6_1_grt.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS)" $< flow/top/detail_route.tcl \
+	  $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
+
+$(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.stamp
+	@$(RUN) top_detail_route $(TOP_BUILD)/logs/6_2_route.log env STAGE_INPUT=$(TOP_BUILD)/6_1_grt.odb STAGE_OUTPUT=$@ \
+	  $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/detail_route.tcl
+
+# Hold repair on the extracted routed wires, extracted by the slice flow's script in a session of its own
+$(TOP_BUILD)/6_3_hold.stamp: $(TOP_BUILD)/6_2_route.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) \
+	  $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/rows.tcl flow/scripts/extract.tcl
+
+$(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp
+	@$(RUN) top_extract $(TOP_BUILD)/logs/6_3_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb \
+	  STAGE_OUTPUT=$(TOP_BUILD)/6_2_route.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(RUN) top_route_hold $(TOP_BUILD)/logs/6_3_2_hold.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb \
+	  STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_2_route.spef STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) \
+	  $(TOP_OPENROAD) flow/top/route_hold.tcl
+
+top-route: $(TOP_BUILD)/6_3_hold.odb
+
+# Fill and the final database, by the slice flow's script
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_3_hold.odb FORCE | $(TOP_BUILD)/reports
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(FILL_CELLS)" $< flow/scripts/final.tcl $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_3_hold.odb STAGE_OUTPUT=$@ \
+	  $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/final.tcl
+	@scripts/vt_share.py $@ | tee $(TOP_BUILD)/reports/final_vt.txt
+
+$(TOP_BUILD)/reports/final_timing.txt: $(TOP_BUILD)/final.odb $(TOP_REPORT_INPUTS) | $(TOP_BUILD)/reports
+	@for corner in slow fast; do \
+	  $(RUN) top_report_final_$$corner $(TOP_BUILD)/logs/7_2_report_$$corner.log env STAGE_INPUT=$< \
+	    STAGE_CORNERS=$$corner REPORT_NAME=final REPORT_PARASITICS=extracted $(TOP_ROUTE_ENV) $(TOP_OPENROAD) \
+	    flow/scripts/report_timing.tcl || exit 1; \
+	done
+	@grep -H . $(TOP_BUILD)/reports/final_slow_summary.txt $(TOP_BUILD)/reports/final_fast_summary.txt > $@
+
+# GDS, streamed by KLayout with the kit's cells and the slice's GDS, and a picture of the routed top
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/stream.py flow/top/picture.py
+	@$(RUN) top_stream $(TOP_BUILD)/logs/7_3_stream.log klayout -zz -rd def_file=$(TOP_BUILD)/final.def \
+	  -rd gds_file=$@ -rd top=steppe_tfu -rd slice_lef=$(TOP_SLICE_VIEW_LEF) -rd slice_gds=$(TOP_SLICE_GDS) \
+	  -rd slice_name=tfu_slice -rd slice_count=8 -r flow/top/stream.py
+	@$(RUN) top_picture $(TOP_BUILD)/logs/7_4_picture.log klayout -zz -rd gds_file=$@ \
+	  -rd folder=$(TOP_BUILD)/reports -r flow/top/picture.py
+
+top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final_timing.txt
+
+# Hand-off views: abstract, SPEF, netlist, constraints and one timing view a corner, each in a session of its own
+$(TOP_VIEWS):
+	mkdir -p $@
+
+$(TOP_VIEWS)/views.stamp: $(TOP_BUILD)/final.odb FORCE | $(TOP_VIEWS)
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(TOP_VIEW_CORNERS) $(RCX_RULES) $(FILL_CELLS)" $< $(TOP_ROUTE_INPUTS) \
+	  flow/top/views.tcl flow/top/abstract.py flow/scripts/extract.tcl $(OPENDB_INPUTS)
+
+$(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.stamp $(TOP_BUILD)/final.gds
+	@$(RUN) top_abstract $(TOP_BUILD)/logs/views_abstract.log \
+	  $(OPENDB_PYTHON) flow/top/abstract.py $(TOP_BUILD)/final.odb $(TOP_VIEWS)/steppe_tfu.lef
+	@$(RUN) top_views_extract $(TOP_BUILD)/logs/views_extract.log env STAGE_INPUT=$(TOP_BUILD)/final.odb \
+	  STAGE_OUTPUT=$(TOP_VIEWS)/steppe_tfu.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@for corner in $(TOP_VIEW_CORNERS); do \
+	  $(RUN) top_view_$$corner $(TOP_BUILD)/logs/views_$$corner.log env STAGE_INPUT=$(TOP_BUILD)/final.odb \
+	    STAGE_CORNERS=$$corner STAGE_SPEF=$(TOP_VIEWS)/steppe_tfu.spef STAGE_VIEWS=$(TOP_VIEWS) \
+	    STAGE_HANDOFF=$$([ $$corner = slow ] && echo 1 || echo 0) $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/views.tcl \
+	    || exit 1; \
+	done
+	cp $(TOP_BUILD)/final.gds $(TOP_VIEWS)/steppe_tfu.gds
+	@touch $@
+
+top-views: $(TOP_VIEWS)/views.done
