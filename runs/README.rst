@@ -201,6 +201,36 @@ the basis of the later rows. DRC counts the detailed router's violations.
      -
      - abstract 118.476 x 118.800 um
      - views-02.rst
+   * - signoff-01
+     - 7eb3f5ded3e0
+     - sign-off run on route-06, timing and layout groups
+     - +15.1 ps
+     - 0.0 ps
+     - +4.9 ps (FF)
+     - 0
+     - 0
+     - clock port skew and slew missed
+     - signoff-01.rst
+   * - cts-05
+     - 7eb3f5ded3e0
+     - tree rebuilt, stray flops and delay chains fixed
+     - +8.7 ps
+     - 0.0 ps
+     - +7.7 ps (FF)
+     -
+     - not routed
+     -
+     - route-07.rst
+   * - route-07
+     - 7eb3f5ded3e0
+     - routed, filled, GDS
+     - +15.6 ps
+     - 0.0 ps
+     - +14.9 ps (FF +6.3 ps)
+     - 0
+     - 0
+     - 31,171 cells, 7,801 um2 (57%)
+     - route-07.rst
 
 Overflow is global placement's final density overflow in placement rows, and global routing's overflow in
 route rows. Its routability estimate found 6 overflowing tiles of the grid (0.01%) in place-02, and 463 (1.08%)

@@ -17,6 +17,18 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep the routed slice when hold is met at every corner
+# Repair against the margin adds buffers beside routed flops, and twice the router then found no access point
+# on a neighbour's scan enable (DRT-1231, run route-07). With no hold miss on the routed wires the stage keeps
+# the routed database as it is, and the margin to flat timing is left to the flat timing check.
+set hold [worst_slack -min]
+if {$hold >= 0} {
+  puts [format "route_hold: hold met on the routed wires, worst %.1f ps, nothing repaired" $hold]
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file mtime $::env(STAGE_OUTPUT) [clock seconds]
+  exit
+}
+
 # Note the cells before repair
 set before {}
 foreach inst [$block getInsts] {
