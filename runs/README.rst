@@ -221,6 +221,16 @@ the basis of the later rows. DRC counts the detailed router's violations.
      - not routed
      -
      - route-07.rst
+   * - signoff-02
+     - 7eb3f5ded3e0
+     - whole sign-off run on route-07, SIGNOFF PASS
+     - +15.6 ps
+     - 0.0 ps
+     - +6.3 ps (FF)
+     - 0
+     - 0
+     - 0.466% drop, 35.6 mW
+     - signoff-02.rst
    * - route-07
      - 7eb3f5ded3e0
      - routed, filled, GDS

@@ -21,6 +21,17 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep the routed top when hold is met at every corner
+# As in the slice's stage: repair beside routed cells can leave a neighbour's pin without an access point
+# (DRT-1231, the slice's run route-07), so only a real miss is repaired.
+set hold [worst_slack -min]
+if {$hold >= 0} {
+  puts [format "route_hold: hold met on the routed wires, worst %.1f ps, nothing repaired" $hold]
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file mtime $::env(STAGE_OUTPUT) [clock seconds]
+  exit
+}
+
 # Note the cells before repair
 set before {}
 foreach inst [$block getInsts] {
