@@ -1000,3 +1000,21 @@ and its wire.
      - shift
      - 0, 4,000 ps
      - 0, 4,000 ps
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 177aad3. From then on the bench's coverage is checked in CI beside
+its mutants, and an RTL change needs a reason from a report, a review or a failing test. A change asked for on
+the routed design is made as an ECO: a script on the frozen database, with any RTL or test change as a patch in
+eco/ that make applies to a copy.
+
+Area and outline
+----------------
+
+The routed slice of run signoff-02 has 4,157 um2 of cells (no fillers or taps), 53 um2 of taps and 3,591 um2 of
+memories, 7,801 um2 in all, which fill 57.5% of its 13,567 um2 core. Clock tree, repair and hold buffers took it
+from the 52.9% of the floorplan to that figure. At the specification's 53% the same content needs a core of
+7,801 / 0.53 = 14,719 um2, a square of 121.3 um, and with the 1.08 um margin on each side a slice of about
+123.5 um square, 5 um more each way than today's 118.476 x 118.800 um.
+

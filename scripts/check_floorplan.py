@@ -237,7 +237,9 @@ def check_scan_flops(level, context):
 
 
 def trace_chain(bterm):
-    """Walks one chain from its scan_out port back to a scan_in port, returning its flops or a fault."""
+    """Walks one chain from its scan_out port back to a scan_in port, returning its flops or a fault.
+
+    A chain that passes through a hardened block goes on from the block's scan input of the same number."""
     flops = []
     net = bterm.getNet()
     for _ in range(100000):
@@ -251,6 +253,17 @@ def trace_chain(bterm):
                 return flops, None
             return flops, f"port {source.getName()}"
         inst = source.getInst()
+
+        # Follow a chain through a hardened block, whose own chains its own level checks
+        if inst.getMaster().isBlock():
+            pin = source.getMTerm().getName()
+            if not SCAN_OUT.match(pin):
+                return flops, f"block pin {plain(inst.getName())}/{pin}"
+            entry = inst.findITerm(pin.replace("scan_out", "scan_in"))
+            if entry is None:
+                return flops, f"block {plain(inst.getName())} without {pin.replace('scan_out', 'scan_in')}"
+            net = entry.getNet()
+            continue
         if SCAN_FLOP.match(inst.getMaster().getName()):
             if inst in flops:
                 return flops, f"a loop at {plain(inst.getName())}"
