@@ -73,6 +73,7 @@
       "tb/tfu_tb_protocol.sv",
       "tb/tfu_tb_requester.sv",
       "tb/tfu_tb_result_checker.sv",
+      "tb/tfu_tb_fault_pkg.sv",
       "tb/steppe_tfu_tb.sv"
     ],
     "inc": [],

@@ -231,6 +231,16 @@ the basis of the later rows. DRC counts the detailed router's violations.
      - 0
      - 0.466% drop, 35.6 mW
      - signoff-02.rst
+   * - signoff-03
+     - 7eb3f5ded3e0
+     - sign-off again with the bench's BIST fault tests, SIGNOFF PASS
+     - +15.6 ps
+     - 0.0 ps
+     - +6.3 ps (FF)
+     - 0
+     - 0
+     - mutants 28/30 and 19/20
+     - signoff-03.rst
    * - route-07
      - 7eb3f5ded3e0
      - routed, filled, GDS

@@ -13,6 +13,7 @@ import time
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = os.path.join("designs", "steppe_tfu.json")
 MODELS = os.path.join("rtl", "models")
+FAULT_PACKAGE = os.path.join("tb", "tfu_tb_fault_pkg.sv")
 BENCH = os.path.join("tests", "reset_x_tb.sv")
 BENCH_TOP = "steppe_tfu_reset_x_tb"
 
@@ -67,7 +68,9 @@ def design_files():
         files = json.load(file)["files"]
     models = sorted(os.path.join(MODELS, name) for name in os.listdir(os.path.join(REPOSITORY, MODELS))
                     if name.endswith(".sv"))
-    return files + models
+
+    # Add the bench's fault package, which the memory models read, ahead of them
+    return files + [FAULT_PACKAGE] + models
 
 
 def patched_copy(files, patches, folder):

@@ -14,6 +14,7 @@ import time
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MEMORY_MODELS = os.path.join(REPOSITORY, "rtl", "models")
+FAULT_PACKAGE = os.path.join(REPOSITORY, "tb", "tfu_tb_fault_pkg.sv")
 
 # The kit's Liberty, one view a threshold flavour, read in place for cell functions and pin directions
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -257,7 +258,9 @@ def read_netlist(path, top, blocks, work, timeout):
 
 
 def memory_models():
-    return sorted(os.path.join(MEMORY_MODELS, name) for name in os.listdir(MEMORY_MODELS) if name.endswith(".sv"))
+    # The memory models read the bench's fault package, which comes first
+    models = sorted(os.path.join(MEMORY_MODELS, name) for name in os.listdir(MEMORY_MODELS) if name.endswith(".sv"))
+    return [FAULT_PACKAGE] + models
 
 
 def port_bits(module, name):

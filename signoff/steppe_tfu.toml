@@ -5,6 +5,8 @@ design = "designs/steppe_tfu.json"
 # The hardened slice's views, as the slice flow writes them
 [vars]
 slice_views = "build/slice/views"
+# The top's database; -D top_database=... runs the function and logic groups on an earlier stage
+top_database = "build/top/final.odb"
 
 # Modes
 # One SDC serves both; signoff sets SIGNOFF_MODE, and shift mode holds scan_en and test_mode at 1.
@@ -92,7 +94,7 @@ reason = "asynchronous core reset, asserted at once and released through two-flo
 
 [[crossing]]
 scheme = "reset"
-from = ["u_fabric_reset.second_stage"]
+from = ["u_fabric_reset.second_stage_reg"]
 to = ["u_fabric_reset_clk.*"]
 modes = ["func"]
 reason = "fabric reset into the core domain from its hclk synchronizer, released through a two-flop synchronizer on clk"
@@ -100,24 +102,48 @@ reason = "fabric reset into the core domain from its hclk synchronizer, released
 # Requests and acknowledges between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["khold_request", "u_weight_cdc.request", "u_bist_ctrl.request", "u_status_cdc.ack"]
+from = ["khold_request_reg", "u_weight_cdc.request_reg", "u_bist_ctrl.request_reg", "u_status_cdc.ack_reg"]
 reason = "kernel hold, weight write and BIST start requests and the zero-sum acknowledge, each one level held until answered"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hold_cdc.ack", "u_weight_cdc.ack", "u_bist_ctrl.ack", "u_status_cdc.request", "idle_clk"]
+from = ["u_hold_cdc.ack_reg", "u_weight_cdc.ack_reg", "u_bist_ctrl.ack_reg", "u_status_cdc.request_reg", "idle_clk_reg"]
 reason = "kernel hold, weight write and BIST acknowledges, the zero-sum request and the idle level, each one level"
 
 # Held words
 [[crossing]]
 scheme = "qualified"
-from = ["u_weight_cdc.held_addr", "u_weight_cdc.held_data"]
+from = ["u_weight_cdc.held_addr[*]_reg", "u_weight_cdc.held_data[*]_reg"]
 reason = "weight word held on hclk until acknowledged; the core takes it with the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_ctrl.held_fail"]
+from = ["u_bist_ctrl.held_fail[*]_reg"]
 reason = "BIST fail word held on clk from the end of the test; the register file takes it with the synchronized acknowledge"
+
+# Inputs that the interface leaves unread
+# The request word's bits 63:17 are reserved, the register file decodes address bits 7:2 alone, HTRANS bit 0 only
+# tells SEQ from NONSEQ and BUSY from IDLE, and HBURST and HPROT are not read (interface, sections "Request
+# port" and "Register file").
+[[allow]]
+what = "unread_input"
+names = [
+  "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]",
+  "req_data[23]", "req_data[24]", "req_data[25]", "req_data[26]", "req_data[27]", "req_data[28]",
+  "req_data[29]", "req_data[30]", "req_data[31]", "req_data[32]", "req_data[33]", "req_data[34]",
+  "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]",
+  "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]",
+  "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]",
+  "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]",
+  "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]",
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]",
+  "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+  "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+  "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_htrans[0]", "ahb_hburst", "ahb_hprot",
+]
+reason = "bits and signals that the interface defines as not read"
 
 # Scan
 # The RTL carries the scan ports with the top's own scan_out tied low; the flow swaps in scan flops and stitches
@@ -130,5 +156,5 @@ reason = "scan flops, their enable and the top's chains are added by the flow af
 
 [files]
 synth = "build/top/synth/1_synth.v"
-odb = "build/top/final.odb"
+odb = "$top_database"
 gds = "build/top/final.gds"

@@ -58,8 +58,10 @@ module steppe_tfu_tb;
   localparam int CASE_ZERO_TIES = 29;
   localparam int CASES_USED = 30;
 
-  // March C- is ten operations a word on the 256-word weight memory
+  // March C- is ten operations a word on the 256-word weight memory, and the start and end take tens of cycles
+  // more on their way through the crossings and relays
   localparam int BIST_MIN_CYCLES = 2560;
+  localparam int BIST_MAX_CYCLES = 2700;
 
   // Longest time a STATUS bit may lag the core state that it reports
   localparam real STATUS_LAG_NS = 40.0;
@@ -1407,6 +1409,70 @@ module steppe_tfu_tb;
       send(1, CASE_OLD);
       send(2, CASE_K16_BOX);
       wait_drained(1000, "weighted quad on the rewritten kernel");
+
+      // A bank of slice 0 fails at every read of one word, and the weight memory of slice 5 only at the
+      // last read of March C-, which is the fifth read of word 255
+      phase = "bist faults";
+      note("BIST on an idle block with a failing footprint bank in slice 0 and a weight word of slice 5 failing at the last read");
+      tfu_tb_fault_pkg::add("g_slice[0]", "g_set[0].g_bank[0]", 37, 17, 0);
+      tfu_tb_fault_pkg::add("g_slice[5]", "weight_store", 255, 50, 5);
+      run_bist(8'h21, 1'b1);
+
+      // The next test clears the result
+      phase = "bist clean";
+      note("BIST again without faults");
+      tfu_tb_fault_pkg::clear();
+      run_bist(8'h00, 1'b0);
+      list.delete();
+      list.push_back(CASE_OLD);
+      load_kernels(list);
+      send(3, CASE_OLD);
+      wait_drained(1000, "weighted quad after the last BIST");
+    endtask
+
+    // BIST on an idle block, with two box requests that must wait for its end
+    //
+    // The grant of the first waiting request bounds the test's length from above, since March C- takes the
+    // specification's 2,560 cycles and the crossings and relays only tens more.
+    static task automatic run_bist(input logic [7:0] result, input bit failing);
+      int unsigned held [$];
+      int unsigned serial;
+      logic [31:0] status;
+      realtime start_time;
+      real cycles;
+      int reads;
+      wait_drained(1000, "requests before BIST");
+      if (!hold_set) begin
+        hold_on();
+      end
+      poll_status(KHOLD_ACK, 1'b1, 100, "KHOLD_ACK before BIST");
+      reg_write(REG_CTRL, 32'h3, OKAY, "CTRL.BIST_START");
+      start_time = $realtime;
+      for (int i = 0; i < 2; i++) begin
+        send_serial(4 + i, CASE_K5_BOX, serial);
+        held.push_back(serial);
+      end
+      reads = 0;
+      status = 32'h0;
+      while (!status[BIST_DONE] && reads < 1500) begin
+        read_status(status);
+        reads = reads + 1;
+      end
+      if (!status[BIST_DONE] || status[BIST_BUSY] || status[BIST_FAIL] != failing) begin
+        fail($sformatf("BIST end: STATUS %08h, expected BIST_DONE 1, BIST_BUSY 0, BIST_FAIL %0d", status, failing));
+      end
+      reg_expect(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'(result), "BIST_RESULT");
+      for (int a = 0; a < 256; a++) begin
+        weight_known[a] = 64'h0;
+        weight_valid[a] = 1'b1;
+      end
+      wait_drained(1000, "requests held during BIST");
+      cycles = (grant_of(held[0]) - start_time) / clk_period_ns;
+      note($sformatf("first waiting request granted %0.0f cycles after the start", cycles));
+      if (cycles < BIST_MIN_CYCLES || cycles > BIST_MAX_CYCLES) begin
+        fail($sformatf("the first request sent during BIST was granted %0.0f cycles after the start, outside %0d to %0d",
+                       cycles, BIST_MIN_CYCLES, BIST_MAX_CYCLES));
+      end
     endtask
 
     // Core reset alone in mid-traffic
@@ -2313,7 +2379,7 @@ module steppe_tfu_tb;
       "sustained", "reset_core", "regs": watchdog_cycles = 6000;
       "ksizes": watchdog_cycles = 8000;
       "fills": watchdog_cycles = 20000;
-      "bist": watchdog_cycles = 10000;
+      "bist": watchdog_cycles = 20000;
       "reset_fabric": watchdog_cycles = 16000;
       "kernel", "virus": watchdog_cycles = 12000;
       default: watchdog_cycles = 16000;

@@ -9,11 +9,22 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [256];
+  string name;
+
+  // Instance name for the bench's fault injection
+  initial begin
+    name = $sformatf("%m");
+  end
 
   // Read before write, so a write returns the old word
+  // A fault that the bench's fault package holds for this memory inverts bits of the word read.
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      if (tfu_tb_fault_pkg::watched[addr_in]) begin
+        rd_out <= memory[addr_in] ^ tfu_tb_fault_pkg::read_fault(name, int'(addr_in), we_in);
+      end else begin
+        rd_out <= memory[addr_in];
+      end
     end
   end
 
