@@ -15,6 +15,7 @@ import time
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MEMORY_MODELS = os.path.join(REPOSITORY, "rtl", "models")
 FAULT_PACKAGE = os.path.join(REPOSITORY, "tb", "tfu_tb_fault_pkg.sv")
+MEMORIES = ("fakeram7_128x64", "fakeram_256x64")
 
 # The kit's Liberty, one view a threshold flavour, read in place for cell functions and pin directions
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -249,7 +250,8 @@ def read_netlist(path, top, blocks, work, timeout):
     if os.path.exists(output):
         os.remove(output)
     commands = [f"read_liberty -lib {os.path.join(LIBERTY_FOLDER, file)}" for file in LIBERTY_FILES]
-    commands += [f"read_verilog -sv -lib {model}" for model in memory_models()]
+    # Take the memories' ports from their Liberty, since Yosys cannot parse the models' bench hooks
+    commands += [f"read_liberty -lib {os.path.join(LIBERTY_FOLDER, name + '.lib')}" for name in MEMORIES]
     commands += [f"read_verilog -lib {block}" for block in blocks]
     commands += [f"read_verilog {path}", f"hierarchy -top {top}", f"write_json {output}"]
     run(["yosys", "-q", "-p", "; ".join(commands)], timeout)
@@ -320,7 +322,11 @@ class Level:
                 kind = self.kind(instance)
                 cell = self.cells.get(self.module["cells"][instance]["type"], {})
                 if kind in ("buffer", "inverter"):
-                    output = self.pin_bit(instance, cell["outputs"][0])
+                    # A clock tree's dummy loads drive nothing
+                    connections = self.module["cells"][instance]["connections"]
+                    if cell["outputs"][0] not in connections:
+                        continue
+                    output = connections[cell["outputs"][0]][0]
                     pending.append((output, inverters + (kind == "inverter")))
                 elif kind == "scan_flop" and pin == SCAN_IN_PIN:
                     ends.append(("flop", instance, inverters))
@@ -392,8 +398,11 @@ class Level:
                 for instance, pin, _ in self.loads.get(bit, []):
                     kind = self.kind(instance)
                     cell = self.cells.get(self.module["cells"][instance]["type"], {})
+                    connections = self.module["cells"][instance]["connections"]
                     if kind in ("buffer", "inverter"):
-                        pending.append(self.pin_bit(instance, cell["outputs"][0]))
+                        # A clock tree's dummy loads drive nothing
+                        if cell["outputs"][0] in connections:
+                            pending.append(connections[cell["outputs"][0]][0])
                     elif kind == "clock_gate" and pin == cell["clock"]:
                         pending.append(self.pin_bit(instance, cell["output"]))
                     elif kind in ("flop", "scan_flop") and pin == cell["clock"]:
@@ -453,7 +462,7 @@ def write_models(analyses, work, timeout):
     cells = {}
     for analysis in analyses:
         cells.update(analysis["cells"])
-    memories = {os.path.splitext(os.path.basename(model))[0] for model in memory_models()}
+    memories = set(MEMORIES)
     blocks = {analysis["name"] for analysis in analyses}
     output = os.path.join(work, "cell_models.v")
 
