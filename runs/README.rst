@@ -477,3 +477,13 @@ final density overflow. Area counts the top's own cells, without the slices and 
      - not routed
      - 65,823 cells
      - top-cts-02.rst
+   * - top-logic-01
+     - 3f1b931fc159
+     - function and logic groups on the tree's database
+     -
+     -
+     -
+     -
+     -
+     - gate simulation and equivalence pass
+     - top-logic-01.rst

@@ -21,14 +21,29 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# Rename nets that share a cell's name
+# The tree's stage named each branch net after its branch buffer, which a Verilog netlist cannot hold: sign-off's
+# netlist reader stopped on the first of 68 such names (run top-route-02).
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $cells [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "route_hold: $renamed nets renamed apart from their cells"
+
 # Keep the routed top when hold is met at every corner
 # As in the slice's stage: repair beside routed cells can leave a neighbour's pin without an access point
 # (DRT-1231, the slice's run route-07), so only a real miss is repaired.
 set hold [worst_slack -min]
 if {$hold >= 0} {
   puts [format "route_hold: hold met on the routed wires, worst %.1f ps, nothing repaired" $hold]
-  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-  file mtime $::env(STAGE_OUTPUT) [clock seconds]
+  write_db $::env(STAGE_OUTPUT)
   exit
 }
 
