@@ -178,7 +178,7 @@ proc hang {pin net name} {
   }
   lassign [nearest_row_point $x $y $buffer_width] branch_x branch_y
   set branch [odb::dbInst_create $block $buffer_master ${name}_branch]
-  set branch_net [odb::dbNet_create $block ${name}_branch]
+  set branch_net [odb::dbNet_create $block ${name}_branch_net]
   $branch_net setSigType CLOCK
   [$branch findITerm A] connect $net
   [$branch findITerm Y] connect $branch_net
