@@ -151,3 +151,7 @@ Not covered
 - The top's logic is uniform over its rows; its real cells are not placed yet.
 - Current density is not judged, and no decap was inserted.
 - The run used the stand-in slice abstract. It must be repeated on the hardened slice's abstract.
+- The analysis read a Liberty file to set the command units. The flat IR check found later that, in this
+  OpenROAD, reading a Liberty file changes the solver's result on the same loads (the slice alone read 132 mV
+  with one loaded and 3.1 mV without, sign-off's figure), so these figures are suspect as well as estimates. The
+  flat check (``scripts/flat_ir``) reads no Liberty.
