@@ -33,6 +33,16 @@ if {$routed} {
 report_worst_slack -max
 report_worst_slack -min
 
+# Write the hand-off netlist, constraints and parasitics once, from the slow corner's session
+# Fillers and taps carry no logic and are left out of the netlist.
+set views [file dirname $::env(STAGE_OUTPUT)]
+if {$routed && $corner eq "slow"} {
+  write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $views/$::env(DESIGN).v
+  write_sdc $views/$::env(DESIGN).sdc
+  file copy -force $spef $views/$::env(DESIGN).spef
+  puts "views: wrote $views/$::env(DESIGN).v, .sdc and .spef"
+}
+
 # Write the model
 # write_timing_model adds the clock's source latency to every arc, and the top brings its own.
 set_clock_latency -source 0 [all_clocks]
