@@ -272,7 +272,7 @@ the slice's placement-stage views of run views-01 (ideal clocks inside the slice
 timing figures are estimates too. From top-place-10 on it reads the routed slice's views of run views-02, whose
 clock tree paths the top's ideal clocks do not yet cancel. Timing is at SS with ideal clocks, the 5% derates and 30 ps of setup
 uncertainty, on placement estimates of the wires, in the constraints' flow mode. Overflow is global placement's
-final density overflow. Area counts the top's own cells, without the slices and taps.
+final density overflow, and global routing's total overflow in route rows. Area counts the top's own cells, without the slices and taps.
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +487,13 @@ final density overflow. Area counts the top's own cells, without the slices and 
      -
      - gate simulation and equivalence pass
      - top-logic-01.rst
+   * - top-route-02
+     - 3f1b931fc159
+     - global route, stopped with overflow
+     - -368.0 ps
+     -
+     - -147.2 ps
+     - 546,770
+     - not routed
+     -
+     - top-route-02.rst
