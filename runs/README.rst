@@ -497,3 +497,13 @@ final density overflow, and global routing's total overflow in route rows. Area 
      - not routed
      -
      - top-route-02.rst
+   * - top-signoff-01
+     - 3f1b931fc159
+     - whole sign-off run on the globally routed top
+     - not timed
+     -
+     -
+     - 546,770
+     - 0 judged
+     - 8,736 um2, 65,823 cells
+     - top-signoff-01.rst

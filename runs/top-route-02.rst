@@ -44,9 +44,16 @@ The fix lies in the floorplan and the fill path, not in the router's settings: o
 pins facing the channel that the bus reaches first. Both change the plan's floorplan or pipeline and need the
 review that the specification asks for.
 
+.. image:: top-route-02.png
+   :width: 480
+
+The picture shows the top after global routing, on M1 to M7: the slices' own wiring, the top's cell rails and M7 straps
+in the spine, the channels and the normalizer region, with no signal wires of the top yet.
+
 What was not run
 ----------------
 
-Detailed routing started on this database with four iterations. No GDS, final database or sign-off run of the
+Detailed routing started on this database with four iterations. After 13 minutes its first iteration was at
+10% with 65,977 violations, so it was stopped. No GDS, final database or sign-off run of the
 top comes from this run. Setup on the global routes reads -368 ps and hold -147 ps with both corners loaded,
 since repair was left out; both rest on the slice's views and are estimates.

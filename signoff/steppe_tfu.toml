@@ -5,8 +5,9 @@ design = "designs/steppe_tfu.json"
 # The hardened slice's views, as the slice flow writes them
 [vars]
 slice_views = "build/slice/views"
-# The top's database; -D top_database=... runs the function and logic groups on an earlier stage
+# The top's database and GDS; -D top_database=... top_gds=... run the checks on an earlier stage
 top_database = "build/top/final.odb"
+top_gds = "build/top/final.gds"
 
 # Modes
 # One SDC serves both; signoff sets SIGNOFF_MODE, and shift mode holds scan_en and test_mode at 1.
@@ -157,4 +158,4 @@ reason = "scan flops, their enable and the top's chains are added by the flow af
 [files]
 synth = "build/top/synth/1_synth.v"
 odb = "$top_database"
-gds = "build/top/final.gds"
+gds = "$top_gds"
