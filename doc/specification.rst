@@ -1021,7 +1021,6 @@ from the 52.9% of the floorplan to that figure. At the specification's 53% the s
 The top's own cells after its tree and repair (run top-cts-02) take 121,542 - 8 x 14,075 = 8,943 um2, 12,278 hold
 buffers among them, in an L of 678.888 x 567.000 um (151,759 um2). With 123.5 um slices the long leg grows by
 five slice widths to about 704 um and the short leg by four slice heights to about 586 um, an L of about
-163,000 um2. The top's rows hold its cells easily, but the L does not route as planned (run top-route-02): what
-reaches s5 to s7 crosses s0 on M7, so the die-area target waits for the change to the short leg that answers
-that.
+163,000 um2. The top's rows hold its cells easily, but the L does not yet route (run top-route-02), so the
+die-area target waits until it does.
 

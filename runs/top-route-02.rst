@@ -31,18 +31,28 @@ estimate out while the top overflows. The second attempt then ended in 17 minute
 Diagnosis
 ---------
 
-The congestion report lists 45,185 units of overflow in its tiles, 41,783 of them in tiles with no capacity on
-the layer, that is routes forced across blocked ground. 29,481 lie over the left column, above the spine, and
-the fill data (``slice_fill_data``, ``fill_data``) is in two thirds of the entries. Over a slice the top may use
-M7 alone, which runs vertically, so everything that reaches s5, s6 and s7 from the hub crosses s0 on M7. At a
-64 nm pitch a 118 um column has about 1,850 M7 tracks, less the power straps and the router's 25% reserve, so
-about 1,200. The short leg needs two 512-bit fill words (the hub register's word for s5 and the leg register's
-for s6 and s7) and the command, weight, control and result wires of three slices, well over 1,500.
+The congestion report lists 45,185 units of overflow in its tiles, 41,783 of them in tiles with no capacity in
+that direction, that is wires laid across ground that the slices block. By region:
 
-The fix lies in the floorplan and the fill path, not in the router's settings: one fill word up the short leg
-(the leg register placed in the s5/s6 channel, so that s5 also takes it a cycle later), or the short-leg slices'
-pins facing the channel that the bus reaches first. Both change the plan's floorplan or pipeline and need the
-review that the specification asks for.
+.. code-block:: text
+
+   over s6, vertical     7,325   over s7, vertical     7,230
+   over s1, horizontal   7,216   over s5, vertical     6,287
+   notch, horizontal     3,192   over s0, vertical     3,154
+
+Over s6 the vertical overflow is spread evenly over the whole slice, and over s1 the horizontal overflow grows
+towards its top edge, where the 521 fill pins sit on M7. Fill data (``fill_data``, ``slice_fill_data``) is in two
+thirds of the report's entries.
+
+The cause is not yet found, and the figures do not agree with each other. The global routes cross the middle
+of s0 with 382 nets (321 of them on M7), the middle of s5 with 709 and the middle of s6 with 829, while a 118 um
+column holds about 1,850 M7 tracks at a 64 nm pitch. Yet the router reports most of its overflow on M7, and its
+M7 resource before derating, 1,597,505, is only about a sixth of the M7 track length over the die's box. Some
+nets also stay on M3 and M5 across the slices (39 and 25 at the middle of s0, 47 and 44 at the middle of s6),
+where the slices' obstructions leave no capacity, and the fill bus from the M7 pins over s1 has no horizontal
+layer over the slices on its way to the hub. The router's capacity per tile on M7 over the slices, its layer
+assignment of the nets that reach the slices' pins, and the fill bus's way to the hub are the next things to
+read.
 
 .. image:: top-route-02.png
    :width: 480
