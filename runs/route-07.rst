@@ -1,5 +1,5 @@
 route-07: the slice routed on the rebuilt tree
-=============================================
+==============================================
 
 The slice was routed again from the tree of commit c3fe712 (memories fed by column, a leaf buffer for each
 branch buffer that drove flops, the delay chains trimmed), which answers the clock misses of run signoff-01.
