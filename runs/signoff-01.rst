@@ -1,5 +1,5 @@
 signoff-01: first sign-off run on the routed slice
-=================================================
+==================================================
 
 ``signoff run signoff/tfu_slice.toml --only timing,layout`` ran on route-06's ``build/slice/final.odb`` (commit
 42388ec). The function, logic, decks and project groups were left out of this run, so it says nothing of gate

@@ -1,5 +1,5 @@
 top-place-09: placement of the top with the ten-stage normalizer
-===============================================================
+================================================================
 
 Run top-place-06 found the normalizer's single-stage multipliers, the fill window lookup at the hub, ``res_ready``
 across the long leg and the request count after ``req_valid`` short at SS. The RTL now splits every normalizer

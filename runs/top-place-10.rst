@@ -1,5 +1,5 @@
 top-place-10: placement of the top on the routed slice's views
-=============================================================
+==============================================================
 
 This run repeats top-place-09 on the same RTL (b57ca04f2962) with the slice's views of its routed database
 (views-02) in place of the placement-stage views of views-01. ``make top-place`` ran from synthesis into a build

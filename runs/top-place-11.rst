@@ -1,5 +1,5 @@
 top-place-11: slice reset flops kept apart, weight capture freed from BIST, ABC at 600 ps
-=======================================================================================
+=========================================================================================
 
 Run top-place-10 found three structural causes behind its worst paths. This run fixes them, on the same copy of
 the slice's routed views (views-02), so its figures are estimates too. ``make top-place`` ran from synthesis.

@@ -1,5 +1,5 @@
 top-place-12: result port control moved to its pins, reset tree dragged along
-============================================================================
+=============================================================================
 
 Run top-place-11 left the result port's control at up to 424 um from its pins. This run, on the same RTL and
 views, added a step to ``flow/top/global_place.tcl`` after global placement: it took ``res_valid_reg`` and the
