@@ -50,9 +50,10 @@ column holds about 1,850 M7 tracks at a 64 nm pitch. Yet the router reports most
 M7 resource before derating, 1,597,505, is only about a sixth of the M7 track length over the die's box. Some
 nets also stay on M3 and M5 across the slices (39 and 25 at the middle of s0, 47 and 44 at the middle of s6),
 where the slices' obstructions leave no capacity, and the fill bus from the M7 pins over s1 has no horizontal
-layer over the slices on its way to the hub. The router's capacity per tile on M7 over the slices, its layer
-assignment of the nets that reach the slices' pins, and the fill bus's way to the hub are the next things to
-read.
+layer over the slices on its way to the hub. Over s6 the top's own supply wiring is 22 M7 straps of
+0.544 um, a tenth of the slice's width, and 1,469 vias onto them, so the straps do not explain the missing M7
+capacity. The router's capacity per tile on M7 over the slices, its layer assignment of the nets that reach the
+slices' pins, and the fill bus's way to the hub are the next things to read.
 
 .. image:: top-route-02.png
    :width: 480
