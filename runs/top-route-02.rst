@@ -52,8 +52,19 @@ nets also stay on M3 and M5 across the slices (39 and 25 at the middle of s0, 47
 where the slices' obstructions leave no capacity, and the fill bus from the M7 pins over s1 has no horizontal
 layer over the slices on its way to the hub. Over s6 the top's own supply wiring is 22 M7 straps of
 0.544 um, a tenth of the slice's width, and 1,469 vias onto them, so the straps do not explain the missing M7
-capacity. The router's capacity per tile on M7 over the slices, its layer assignment of the nets that reach the
-slices' pins, and the fill bus's way to the hub are the next things to read.
+capacity. A check of the router's resources on the tree's database
+points at the slices themselves: with the eight slices taken out of a copy, its M7 resource before derating
+rises from 1,597,505 to 3,684,510, and M2's from 1,543,820 to 6,512,852.
+
+.. code-block:: text
+
+   M7         Vertical      3684510       2489590          32.43%   (slices taken out)
+   M7         Vertical      1597505       1082267          32.25%   (slices in place)
+
+The slices' abstract covers M1 to M6 and holds no M7, so the router takes M7 over most of each slice's area as
+blocked, which would explain the tiles over the slices with no vertical capacity. Why it does so (its handling of
+a macro's obstructions, or the vias that join the slices' M6 supply pins to the top's M7 straps) is the next
+thing to find, before the layer assignment and the fill bus's way to the hub.
 
 .. image:: top-route-02.png
    :width: 480
