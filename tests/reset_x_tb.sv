@@ -124,7 +124,7 @@ module steppe_tfu_reset_x_tb;
     end
   end
 
-  // Traffic milestones
+  // Traffic checkpoints
   logic request_taken = 1'b0;
   logic granted = 1'b0;
   logic fill_taken = 1'b0;

@@ -8,7 +8,7 @@ import subprocess
 import pytest
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-HELPER = os.path.join("tests", "cases", "damage_floorplan.py")
+DAMAGE_WRITER = os.path.join("tests", "cases", "damage_floorplan.py")
 SLICE_DATABASE = os.path.join("build", "slice", "5_1_global.odb")
 WORK = os.path.join("build", "fpcheck", "test")
 TOP_WORK = os.path.join(WORK, "top")
@@ -70,9 +70,9 @@ def check(arguments, settings=None):
 def damaged(source, damage, stage):
     """Writes a copy of source with one damage, under the stage name that the check reads."""
     output = os.path.join(WORK, damage, f"{stage}.odb")
-    result = run(OPENROAD_PYTHON + [HELPER, source, output, damage])
+    result = run(OPENROAD_PYTHON + [DAMAGE_WRITER, source, output, damage])
     if result.returncode != 0 or not os.path.isfile(os.path.join(REPOSITORY, output)):
-        pytest.fail(f"the helper could not write {output}:\n{result.stdout}\n{result.stderr}")
+        pytest.fail(f"the damage writer could not write {output}:\n{result.stdout}\n{result.stderr}")
     return output
 
 

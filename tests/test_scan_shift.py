@@ -10,7 +10,7 @@ import pytest
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join("scripts", "scan_shift.py")
-HELPER = os.path.join("tests", "cases", "damage_scan_netlist.py")
+DAMAGE_WRITER = os.path.join("tests", "cases", "damage_scan_netlist.py")
 LISTING = os.path.join("build", "slice", "reports", "scan_chains.csv")
 WORK = os.path.join("build", "own_checks", "test_scan_shift")
 LINE = re.compile(r"^(PASS|FAIL) ([\w ]+): (.*)$")
@@ -62,9 +62,9 @@ def damaged():
     if result.returncode != 0:
         pytest.fail(f"OpenROAD could not write {netlist}:\n{result.stdout}\n{result.stderr}")
     output = os.path.join(WORK, "damaged.v")
-    result = run(["python3", HELPER, netlist, output, LISTING])
+    result = run(["python3", DAMAGE_WRITER, netlist, output, LISTING])
     if result.returncode != 0:
-        pytest.fail(f"the helper could not write {output}:\n{result.stdout}\n{result.stderr}")
+        pytest.fail(f"the damage writer could not write {output}:\n{result.stdout}\n{result.stderr}")
     report(result.stdout.strip())
     return check(["--netlist", output, "--listing", LISTING, "--work", os.path.join(WORK, "damaged")])
 
