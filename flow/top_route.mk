@@ -137,14 +137,15 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_3_route.stamp
 # Hold repair on the extracted routed wires, extracted by the slice flow's script in a session of its own
 $(TOP_BUILD)/6_4_hold.stamp: $(TOP_BUILD)/6_3_route.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) \
-	  $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/rows.tcl flow/scripts/extract.tcl
+	  $(TOP_ROUTE_THREADS) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/rows.tcl \
+	  flow/scripts/extract.tcl
 
 $(TOP_BUILD)/6_4_hold.odb: $(TOP_BUILD)/6_4_hold.stamp
 	@$(RUN) top_extract $(TOP_BUILD)/logs/6_4_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_3_route.odb \
 	  STAGE_OUTPUT=$(TOP_BUILD)/6_3_route.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(RUN) top_route_hold $(TOP_BUILD)/logs/6_4_2_hold.log env STAGE_INPUT=$(TOP_BUILD)/6_3_route.odb \
 	  STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_3_route.spef STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) \
-	  $(TOP_OPENROAD) flow/top/route_hold.tcl
+	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/route_hold.tcl
 
 top-route: $(TOP_BUILD)/6_4_hold.odb
 

@@ -125,7 +125,8 @@ foreach inst $touched {
 }
 puts "route_hold: [llength $added] buffers added, [llength $touched] cells on and beside them, [dict size $ripped] nets to route again"
 
-# Route the changed nets
+# Route the changed nets, on the detailed routing stages' pinned threads
+set_thread_count $::env(ROUTE_THREADS)
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 detailed_route -output_drc $reports/route_hold_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
