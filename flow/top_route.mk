@@ -32,16 +32,13 @@ TOP_HOLD_BUFFER_PCT := 30
 TOP_REPAIR_SETTINGS = $(TOP_REPAIR_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(TOP_REPAIR_TNS) \
 	$(TOP_HOLD_BUFFER_PCT)
 # Rounds of global routing against overflow, and of detailed routing. The detailed router stops early once it
-# has no violations left; the slice's 64 rounds as the limit, run in two passes that are each saved: the first
-# two rounds from the global routes (about 1.5 hours), then 62 rounds on the first pass's wires, which the router
-# keeps and repairs. A stop then costs one pass, not the whole route. The router's -droute_end_iter counts its
-# rounds from 0. It runs on fourteen threads, pinned, since its result follows the thread count.
+# has no violations left; the slice's 64 rounds as the limit (-droute_end_iter counts from 0). The route is one
+# pass: a second call of the router on a routed database keeps its wires and repairs none of its violations
+# (top-route-08). It runs on fourteen threads, pinned, since its result follows the thread count.
 TOP_GRT_ITERATIONS := 6
 # M7's adjustment, lower than the other layers' since it runs over the slices with no pins to reach
 TOP_M7_ADJUSTMENT := 0.10
 TOP_ROUTE_ITERATIONS := 64
-TOP_ROUTE_FIRST_PASS := 1
-TOP_ROUTE_SECOND_PASS := 61
 TOP_ROUTE_THREADS := 14
 # Repair on the global routes, 0 while the top overflows
 TOP_GRT_REPAIR := 0
@@ -110,51 +107,37 @@ $(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/6_1_grt.stamp
 
 top-route-global: $(TOP_BUILD)/6_1_grt.odb
 
-# Detailed routing, by the slice flow's script: the first pass from the global routes
+# Detailed routing, by the slice flow's script
 $(TOP_BUILD)/6_2_route.stamp: $(TOP_BUILD)/6_1_grt.odb FORCE
-	@$(STAMP) $@ "$(TOOL_VERSIONS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_FIRST_PASS) $(TOP_ROUTE_THREADS)" $< \
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS)" $< \
 	  flow/top/detail_route.tcl \
 	  $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
 
 $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.stamp
-	@mkdir -p $(TOP_BUILD)/reports/route_1
 	@$(RUN) top_detail_route $(TOP_BUILD)/logs/6_2_route.log env STAGE_INPUT=$(TOP_BUILD)/6_1_grt.odb STAGE_OUTPUT=$@ \
-	  $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_FIRST_PASS) \
-	  STAGE_REPORTS=$(TOP_BUILD)/reports/route_1 $(TOP_OPENROAD) flow/top/detail_route.tcl
-
-# The second pass, on the first pass's wires
-$(TOP_BUILD)/6_3_route.stamp: $(TOP_BUILD)/6_2_route.odb FORCE
-	@$(STAMP) $@ "$(TOOL_VERSIONS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_SECOND_PASS) $(TOP_ROUTE_THREADS)" $< \
-	  flow/top/detail_route.tcl \
-	  $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
-
-$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_3_route.stamp
-	@mkdir -p $(TOP_BUILD)/reports/route_2
-	@$(RUN) top_detail_route_2 $(TOP_BUILD)/logs/6_3_route.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb STAGE_OUTPUT=$@ \
-	  $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_SECOND_PASS) \
-	  STAGE_REPORTS=$(TOP_BUILD)/reports/route_2 $(TOP_OPENROAD) flow/top/detail_route.tcl
+	  $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/detail_route.tcl
 
 # Hold repair on the extracted routed wires, extracted by the slice flow's script in a session of its own
-$(TOP_BUILD)/6_4_hold.stamp: $(TOP_BUILD)/6_3_route.odb FORCE
+$(TOP_BUILD)/6_3_hold.stamp: $(TOP_BUILD)/6_2_route.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) \
 	  $(TOP_ROUTE_THREADS) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/rows.tcl \
 	  flow/scripts/extract.tcl
 
-$(TOP_BUILD)/6_4_hold.odb: $(TOP_BUILD)/6_4_hold.stamp
-	@$(RUN) top_extract $(TOP_BUILD)/logs/6_4_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_3_route.odb \
-	  STAGE_OUTPUT=$(TOP_BUILD)/6_3_route.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
-	@$(RUN) top_route_hold $(TOP_BUILD)/logs/6_4_2_hold.log env STAGE_INPUT=$(TOP_BUILD)/6_3_route.odb \
-	  STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_3_route.spef STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) \
+$(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp
+	@$(RUN) top_extract $(TOP_BUILD)/logs/6_3_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb \
+	  STAGE_OUTPUT=$(TOP_BUILD)/6_2_route.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@$(RUN) top_route_hold $(TOP_BUILD)/logs/6_3_2_hold.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb \
+	  STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_2_route.spef STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) \
 	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/route_hold.tcl
 
-top-route: $(TOP_BUILD)/6_4_hold.odb
+top-route: $(TOP_BUILD)/6_3_hold.odb
 
 # Fill and the final database, by the slice flow's script
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_4_hold.odb FORCE | $(TOP_BUILD)/reports
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_3_hold.odb FORCE | $(TOP_BUILD)/reports
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(FILL_CELLS)" $< flow/scripts/final.tcl $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
-	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_4_hold.odb STAGE_OUTPUT=$@ \
+	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_3_hold.odb STAGE_OUTPUT=$@ \
 	  $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/final.tcl
 	@scripts/vt_share.py $@ | tee $(TOP_BUILD)/reports/final_vt.txt
 
