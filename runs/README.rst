@@ -590,3 +590,13 @@ mode. The top-route-04 rows ran on the slice's placement-stage views and give no
      - 7,581
      -
      - top-route-07.rst
+   * - top-route-08
+     - 3f1b931fc159
+     - second detailed-routing pass on top-route-07's wires, stopped
+     -
+     -
+     -
+     - 1,348
+     - 7,086, unchanged
+     -
+     - top-route-08.rst
