@@ -27,8 +27,10 @@ TOP_CTS_SETTINGS = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(T
 # TOP_REPAIR_TNS is the share of failing endpoints, in percent, whose setup is repaired beyond the worst.
 TOP_REPAIR_CORNERS := slow fast
 TOP_REPAIR_TNS ?= 20
-# Hold buffers may add at most this share of the cells, in percent
+# Hold buffers may add at most this share of the cells, in percent; and hold repair on the routed wires, which
+# a run with its route cut short may turn off (0)
 TOP_HOLD_BUFFER_PCT := 30
+TOP_ROUTE_HOLD_REPAIR := 1
 TOP_REPAIR_SETTINGS = $(TOP_REPAIR_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(TOP_REPAIR_TNS) \
 	$(TOP_HOLD_BUFFER_PCT)
 # Rounds of global routing against overflow, and of detailed routing. The detailed router stops early once it
@@ -120,7 +122,7 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.stamp
 # Hold repair on the extracted routed wires, extracted by the slice flow's script in a session of its own
 $(TOP_BUILD)/6_3_hold.stamp: $(TOP_BUILD)/6_2_route.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) \
-	  $(TOP_ROUTE_THREADS) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/rows.tcl \
+	  $(TOP_ROUTE_THREADS) $(TOP_ROUTE_HOLD_REPAIR) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/rows.tcl \
 	  flow/scripts/extract.tcl
 
 $(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp
@@ -128,7 +130,7 @@ $(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp
 	  STAGE_OUTPUT=$(TOP_BUILD)/6_2_route.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
 	@$(RUN) top_route_hold $(TOP_BUILD)/logs/6_3_2_hold.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb \
 	  STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_2_route.spef STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) \
-	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/route_hold.tcl
+	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) HOLD_REPAIR=$(TOP_ROUTE_HOLD_REPAIR) $(TOP_OPENROAD) flow/top/route_hold.tcl
 
 top-route: $(TOP_BUILD)/6_3_hold.odb
 

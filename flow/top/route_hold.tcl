@@ -47,6 +47,15 @@ if {$hold >= 0} {
   exit
 }
 
+# Keep the routed top as it is where the run turns repair off
+# A route cut short (TOP_ROUTE_ITERATIONS) can turn it off to reach sign-off sooner: on the two-round route of
+# top-route-07 repair worked through 270 of 4,619 failing endpoints in ten minutes (top-route-09).
+if {!$::env(HOLD_REPAIR)} {
+  puts [format "route_hold: hold repair is off in this run, worst %.1f ps left to sign-off" $hold]
+  write_db $::env(STAGE_OUTPUT)
+  exit
+}
+
 # Note the cells before repair
 set before {}
 foreach inst [$block getInsts] {
