@@ -285,7 +285,8 @@ uncertainty, on placement estimates of the wires, in the constraints' flow mode.
 final density overflow, and global routing's total overflow in route rows. Area counts the top's own cells, without the slices and taps.
 From top-route-03 on, the timing columns are taken after the tree and its repair, with propagated clocks, on
 placement estimates at SS (hold at SS and FF together), in the flow mode unless the row names the functional
-mode. The top-route-04 rows ran on the slice's placement-stage views and give no timing.
+mode. The top-route-04 rows ran on the slice's placement-stage views and give no timing. The top-route-09 row
+is the flow's report of the final database on extracted wires (SS for setup, the worse of SS and FF for hold).
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +601,13 @@ mode. The top-route-04 rows ran on the slice's placement-stage views and give no
      - 7,086, unchanged
      -
      - top-route-08.rst
+   * - top-route-09
+     - 3f1b931fc159
+     - top-route-07's route through make to GDS and views, hold repair off
+     - -333.2 ps
+     - -769,877.9 ps
+     - -146.1 ps
+     - 1,348
+     - 7,581
+     - 59,266 cells
+     - top-route-09.rst
