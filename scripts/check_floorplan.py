@@ -369,6 +369,36 @@ def routed_signal_nets(block):
     return [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND") and net.getWire()]
 
 
+def wire_layers_above(block, highest):
+    """Returns the routed signal nets with a wire or via above the routing level highest, each with its layer."""
+    found = []
+    decoder = odb.dbWireDecoder()
+    for net in routed_signal_nets(block):
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode == odb.dbWireDecoder.TECH_VIA:
+                layer = decoder.getTechVia().getTopLayer()
+            elif opcode == odb.dbWireDecoder.VIA:
+                layer = decoder.getVia().getTopLayer()
+            elif opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                            odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer()
+            else:
+                continue
+            if layer.getRoutingLevel() > highest:
+                found.append((plain(net.getName()), layer.getName()))
+                break
+    return found
+
+
+def is_fill(inst):
+    """Tells whether an instance is a filler cell, which a final database has in every gap of the rows."""
+    return inst.getMaster().isFiller() or inst.getMaster().getType() == "CORE_SPACER"
+
+
 # Slice checks
 
 def covered(intervals, low, high, slack):
@@ -425,12 +455,13 @@ def check_utilization_setting(level, context):
 def check_utilization(level, context):
     core = level.block.getCoreArea()
     core_area = core.dx() * core.dy()
-    insts = list(level.block.getInsts())
+    insts = [inst for inst in level.block.getInsts() if not is_fill(inst)]
+    fill = sum(1 for inst in level.block.getInsts() if is_fill(inst))
     unplaced = [inst for inst in insts if not inst.isPlaced()]
     total = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
     utilization = total / core_area
-    figure = (f"{100 * utilization:.1f}% of {level.um(level.um(core_area)):.0f} um2 (cells, taps and memories), "
-              f"target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    figure = (f"{100 * utilization:.1f}% of {level.um(level.um(core_area)):.0f} um2 (cells, taps and memories; "
+              f"{fill} fillers left out), target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points")
     if unplaced:
         return FAIL, f"{figure}; {len(unplaced)} instances unplaced, first {plain(unplaced[0].getName())}"
     return (PASS if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9 else FAIL), figure
@@ -509,7 +540,8 @@ def check_hold_bands(level, context):
     halo = level.dbu(number_setting("MACRO_HALO"))
     band = level.dbu(number_setting("HOLD_BAND"))
     density = number_setting("HOLD_BAND_DENSITY")
-    cells = [box_tuple(inst.getBBox()) for inst in level.block.getInsts() if not inst.getMaster().isBlock()]
+    cells = [box_tuple(inst.getBBox()) for inst in level.block.getInsts()
+             if not inst.getMaster().isBlock() and not is_fill(inst)]
     fullest = (0.0, "")
     for inst in banks + weights:
         box = box_tuple(inst.getBBox())
@@ -629,9 +661,11 @@ def check_slice_layers(level, context):
     if above:
         return FAIL, f"{figure}; supply shapes on {' '.join(above)}"
     routed = routed_signal_nets(level.block)
-    if routed:
-        return FAIL, f"{figure}; {len(routed)} signal nets are routed, and this check reads placed databases only"
-    return status, f"{figure}; no supply shape above {SLICE_TOP_LAYER}"
+    above = wire_layers_above(level.block, highest)
+    if above:
+        return FAIL, (f"{figure}; {len(above)} routed signal nets reach above {SLICE_TOP_LAYER}, first "
+                      f"{above[0][0]} on {above[0][1]}")
+    return status, f"{figure}; no supply shape above {SLICE_TOP_LAYER}, {len(routed)} routed signal nets within it"
 
 
 # Top checks
@@ -802,9 +836,8 @@ def check_top_layers(level, context):
                 else:
                     faults.append(f"signal net {plain(net.getName())} on {box.getTechLayer().getName()}")
     routed = routed_signal_nets(level.block)
-    if routed:
-        faults.append(f"{len(routed)} signal nets are routed, and this check reads placed databases only")
-    figure += (f"; signal pins on {' '.join(sorted(signal_layers)) or 'no layer'}, "
+    faults += [f"signal net {name} routed on {layer}" for name, layer in wire_layers_above(level.block, highest)]
+    figure += (f"; {len(routed)} routed signal nets; signal pins on {' '.join(sorted(signal_layers)) or 'no layer'}, "
                f"{' and '.join(TOP_POWER_LAYERS)} carry {' '.join(sorted(power_nets)) or 'nothing'}")
     if faults:
         return FAIL, f"{figure}; {len(faults)} faults, first {'; '.join(faults[:3])}"

@@ -25,6 +25,7 @@ SLICE_DAMAGES = [
     ("stitch-long", "scan chains", {}),
     ("stitch-mixed", "scan chains", {}),
     ("layers-m7", "routing layers", {}),
+    ("wire-m7", "routing layers", {}),
 ]
 
 # Repaired or stitched slice copies that the same checks must pass
@@ -35,6 +36,7 @@ SLICE_GOOD = [
     ("copy", "utilization setting"),
     ("stitch", "scan chains"),
     ("layers-m6", "routing layers"),
+    ("wire-m6", "routing layers"),
 ]
 
 # Damaged copies of a stand-in top floorplan
@@ -90,7 +92,7 @@ def slice_copies():
         result = run(["make", "--no-print-directory", "slice-place-global"])
         if result.returncode != 0:
             pytest.fail(f"make slice-place-global failed:\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
-    damages = sorted({damage for damage, _, _ in SLICE_DAMAGES} | {damage for damage, _ in SLICE_GOOD})
+    damages = sorted({damage for damage, _, _ in SLICE_DAMAGES} | {damage for damage, _ in SLICE_GOOD} | {"fill"})
     return {damage: damaged(SLICE_DATABASE, damage, "5_1_global") for damage in damages}
 
 
@@ -135,6 +137,18 @@ def test_unstitched_chains_before_and_after_stitching(slice_copies):
     assert statuses[("tfu_slice", "scan chains")][0] == "FAIL"
     assert "not stitched" in statuses[("tfu_slice", "scan chains")][1]
     assert status != 0
+
+
+def test_fill_left_out_of_utilization(slice_copies):
+    # Fillers fill a final database's rows and are no part of its utilization
+    status, statuses = check(f"--slice {slice_copies['copy']}")
+    before = statuses[("tfu_slice", "utilization")][1]
+    status, statuses = check(f"--slice {slice_copies['fill']}")
+    after = statuses[("tfu_slice", "utilization")][1]
+    report(f"fill: utilization {after}")
+    assert before.split(" of ")[0] == after.split(" of ")[0]
+    assert "0 fillers left out" in before
+    assert re.search(r"[1-9]\d* fillers left out", after)
 
 
 def test_missing_database_fails():

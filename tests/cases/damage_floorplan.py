@@ -10,6 +10,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 FIRST_STAGE = re.compile(r"first_stage")
 SLICE = re.compile(r"g_slice\[(\d+)\]\.u_slice$")
 SHIFT_UM = 20.0
+FILL_MASTER = "FILLER_ASAP7_75t_R"
+FILL_ROWS = 40
 
 
 def report(message):
@@ -151,6 +153,37 @@ def layers_up_to(level):
     return limit
 
 
+def wire_on(layer_name):
+    def wire(block):
+        net = block.findBTerm("cmd_valid").getNet()
+        layer = block.getDataBase().getTech().findLayer(layer_name)
+        x, y = net.getBTerms()[0].getBBox().xMin(), net.getBTerms()[0].getBBox().yMin()
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire_create(net))
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(x, y)
+        encoder.addPoint(x, y - block.getDbUnitsPerMicron())
+        encoder.end()
+        return f"{net.getName()} given a wire on {layer_name}"
+    return wire
+
+
+def add_fill(block):
+    """Places filler cells over the first rows, as a final database has them in every gap."""
+    master = block.getDataBase().findMaster(FILL_MASTER)
+    rows = list(block.getRows())[:FILL_ROWS]
+    count = 0
+    for row in rows:
+        box = row.getBBox()
+        for x in range(box.xMin(), box.xMax() - master.getWidth(), master.getWidth() * 4):
+            inst = odb.dbInst_create(block, master, f"test_fill_{count}")
+            inst.setOrient(row.getOrient())
+            inst.setLocation(x, box.yMin())
+            inst.setPlacementStatus("PLACED")
+            count += 1
+    return f"{count} {FILL_MASTER} placed over {len(rows)} rows"
+
+
 DAMAGES = {
     "copy": lambda block: "unchanged",
     "rotate-bank": rotate_bank,
@@ -163,6 +196,9 @@ DAMAGES = {
     "flip-slice": flip_slice,
     "layers-m6": layers_up_to(6),
     "layers-m7": layers_up_to(7),
+    "wire-m6": wire_on("M6"),
+    "wire-m7": wire_on("M7"),
+    "fill": add_fill,
 }
 
 
