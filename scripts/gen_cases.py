@@ -20,8 +20,10 @@ Cases, by index:
 13. k=31 weighted, large weight sum under sparse small texels, so that results are subnormal.
 14. k=2 weighted 1024, -199, 0, 0 (W = 825), with an exact rounding tie and carries into the exponent.
 15. k=7 weighted with wbase 250, so the kernel address wraps past 255.
-16-21. k = 2, 4, 8, 12, 17 and 24, random, weighted, box, weighted, box, weighted, weighted, with random
-    wbase that does not wrap.
+16. k=2 weighted 1728, 1469, 721, 1758 (W = 5676) on texels chosen so that every result lies just above a
+    rounding midpoint, by less than 2^-16 of a unit in the last place.
+17-21. k = 4, 8, 12, 17 and 24, random, box, weighted, box, weighted, weighted, with random wbase that does
+    not wrap.
 22-25. k=31 weighted, one kernel, windows cut from one random 160x100 texture at origins (100, 60),
     (101, 60), (100, 61) and (101, 61).
 26. k=16 weighted random kernel with a negative weight sum.
@@ -161,6 +163,25 @@ def rounding_window(rng):
     return window
 
 
+def midpoint_window(rng):
+    """Return texels for the kernel 1728, 1469, 721, 1758 that put every quotient just above a midpoint.
+
+    Each of the sixteen results rounds up only because of product bits near bit 23, far below the guard
+    bit. A carry into bit 23 lost from the carry-save adders of the product would round it down instead.
+    The sums are among the 21 magnitudes below 255 W at which that carry decides the result.
+    """
+    window = random_window(rng)
+    rows = [
+        [(21, 108, 9, 9), (6, 10, 73, 43), (78, 59, 51, 106)],
+        [(58, 206, 6, 72), (37, 150, 103, 101), (1, 234, 194, 184)],
+        [(170, 34, 33, 13), (197, 4, 69, 14), (231, 6, 63, 87)],
+    ]
+    for y, row in enumerate(rows):
+        for x, channels in enumerate(row):
+            window[y][x] = texel_from_channels(channels)
+    return window
+
+
 def split_sum(target):
     """Return (low, high) with target = low + 1024 * high and both within -255 to 255."""
     high = (target + 512) // 1024
@@ -261,8 +282,14 @@ def case_list():
     rng = random.Random(1015)
     add("k=7 weighted, wbase 250 wraps", 7, 1, 250, random_window(rng), random_kernel(rng, 7), "random")
 
-    # Cases 16 to 21, mixed sizes and modes
-    for offset, (ksize, mode) in enumerate([(2, 1), (4, 0), (8, 1), (12, 0), (17, 1), (24, 1)]):
+    # Case 16, quotients just above rounding midpoints
+    rng = random.Random(1016)
+    wbase = fitting_wbase(rng, 2)
+    add("k=2 weighted 1728, 1469, 721, 1758, just above midpoints", 2, 1, wbase, midpoint_window(rng),
+        [[1728, 1469], [721, 1758]], "random")
+
+    # Cases 17 to 21, mixed sizes and modes
+    for offset, (ksize, mode) in enumerate([(4, 0), (8, 1), (12, 0), (17, 1), (24, 1)], start=1):
         rng = random.Random(1016 + offset)
         title = f"k={ksize} {'weighted' if mode else 'box'}, random"
         wbase = fitting_wbase(rng, ksize)
@@ -339,7 +366,7 @@ def exact_quotient(channel_sum, weight_sum):
 
 
 def rounding_events(sums, weight_sum):
-    """Count ties rounded down and up, carries into the exponent, overflows and subnormals."""
+    """Count ties rounded down and up, near ties, carries into the exponent, overflows and subnormals."""
     events = collections.Counter()
     for channel_sums in sums:
         for channel_sum in channel_sums:
@@ -359,6 +386,12 @@ def rounding_events(sums, weight_sum):
                 neighbour = tfu_model.fp16_to_fraction(bits - 1)
             if 2 * value == result + neighbour:
                 events["tie down" if value > result else "tie up"] += 1
+
+            # Count a value above a midpoint by less than 2^-16 of a unit in the last place
+            above = 2 * value - (result + neighbour)
+            if value < result and 0 < above * (1 << 16) < 2 * (result - neighbour):
+                events["near tie"] += 1
+
             if bits & 0x3FF == 0 and bits >= 0x0400 and value < result:
                 events["carry"] += 1
     return events
@@ -400,6 +433,8 @@ def check_case(index, quad):
         assert events["subnormal"] >= 4
     if index == 14:
         assert events["tie down"] >= 1 and events["carry"] >= 1
+    if index == 16:
+        assert events["near tie"] == 16
     if index == 26:
         assert quad.weight_sum < 0
     if index == 29:

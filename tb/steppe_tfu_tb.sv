@@ -50,7 +50,8 @@ module steppe_tfu_tb;
   localparam int CASE_SUBNORMAL = 13;
   localparam int CASE_TIE = 14;
   localparam int CASE_WRAP = 15;
-  localparam int CASE_MIXED = 16;
+  localparam int CASE_MIDPOINT = 16;
+  localparam int CASE_MIXED = 17;
   localparam int CASE_PHASE = 22;
   localparam int CASE_NEGATIVE_SUM = 26;
   localparam int CASE_K31_ONES = 27;
@@ -588,8 +589,9 @@ module steppe_tfu_tb;
       check_case(CASE_NEGATIVE_SUM, 16, 1, "k = 16 negative weight sum");
       check_case(CASE_K31_ONES, 31, 0, "k = 31 box of ones");
       check_case(CASE_K0_WEIGHTED, 0, 1, "k = 0 weighted");
-      check_case(CASE_MIXED + 1, 4, 0, "k = 4 box");
-      check_case(CASE_MIXED + 3, 12, 0, "k = 12 box");
+      check_case(CASE_MIDPOINT, 2, 1, "k = 2 just above rounding midpoints");
+      check_case(CASE_MIXED, 4, 0, "k = 4 box");
+      check_case(CASE_MIXED + 2, 12, 0, "k = 12 box");
       for (int c = CASE_SUBNORMAL; c < CASES_USED; c++) begin
         check_case(c, -1, -1, "a listed case");
       end
@@ -1886,11 +1888,11 @@ module steppe_tfu_tb;
       // equal texels returns the texel at every k, so the k = 31 box of 0xFFFFFFFF texels serves any k.
       cases[0] = CASE_K1_BOX;
       sizes[0] = 1;
-      cases[1] = CASE_MIXED + 1;
+      cases[1] = CASE_MIXED;
       sizes[1] = 4;
       cases[2] = CASE_K31_ONES;
       sizes[2] = 8;
-      cases[3] = CASE_MIXED + 3;
+      cases[3] = CASE_MIXED + 2;
       sizes[3] = 12;
       cases[4] = CASE_K16_BOX;
       sizes[4] = 16;
@@ -1932,8 +1934,8 @@ module steppe_tfu_tb;
       mixed[0] = CASE_K16_BOX;
       mixed[1] = CASE_K16_WEIGHTED;
       mixed[2] = CASE_K5_BOX;
-      mixed[3] = CASE_MIXED + 1;
-      mixed[4] = CASE_MIXED + 3;
+      mixed[3] = CASE_MIXED;
+      mixed[4] = CASE_MIXED + 2;
       for (int i = 0; i < 16; i++) begin
         if (kernel_ready(mixed[i % 5])) begin
           send((i * 5) % 8, mixed[i % 5]);
@@ -2029,6 +2031,7 @@ module steppe_tfu_tb;
       list.push_back(CASE_MINUS_ONE);
       list.push_back(CASE_SUBNORMAL);
       list.push_back(CASE_TIE);
+      list.push_back(CASE_MIDPOINT);
       list.push_back(CASE_NEGATIVE_SUM);
       list.push_back(CASE_K0_WEIGHTED);
       list.push_back(CASE_ZERO_TIES);
