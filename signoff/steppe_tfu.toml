@@ -2,9 +2,12 @@
 include = ["signoff/steppe_tfu.limits.toml", "signoff/steppe_tfu.sources.toml"]
 design = "designs/steppe_tfu.json"
 
-# The hardened slice's views, as the slice flow writes them
+# The hardened slice's views, as the slice flow writes them, and the copy of its abstract that the top is laid
+# out with, in which the slice's M6 obstruction becomes the top's own routing obstruction over each slice
+# (flow/top/route_lef.py). The hand-off abstract keeps it.
 [vars]
 slice_views = "build/slice/views"
+slice_route = "build/top/slice_route"
 # The top's database and GDS; -D top_database=... top_gds=... run the checks on an earlier stage
 top_database = "build/top/final.odb"
 top_gds = "build/top/final.gds"
@@ -65,7 +68,7 @@ to_ns = "virus_to_ns"
 # Hardened slice, placed eight times
 [[macro]]
 name = "tfu_slice"
-lef = "$slice_views/tfu_slice.lef"
+lef = "$slice_route/tfu_slice.lef"
 gds = "$slice_views/tfu_slice.gds"
 lib = { slow = "$slice_views/tfu_slice_slow.lib", typical = "$slice_views/tfu_slice_typical.lib", fast = "$slice_views/tfu_slice_fast.lib" }
 
