@@ -287,6 +287,7 @@ From top-route-03 on, the timing columns are taken after the tree and its repair
 placement estimates at SS (hold at SS and FF together), in the flow mode unless the row names the functional
 mode. The top-route-04 rows ran on the slice's placement-stage views and give no timing. The top-route-09 row
 is the flow's report of the final database on extracted wires (SS for setup, the worse of SS and FF for hold).
+The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires (setup at SS, hold at FF).
 
 .. list-table::
    :header-rows: 1
@@ -611,3 +612,13 @@ is the flow's report of the final database on extracted wires (SS for setup, the
      - 7,581
      - 59,266 cells
      - top-route-09.rst
+   * - top-signoff-02
+     - 3f1b931fc159
+     - whole sign-off run on top-route-09's GDS: SIGNOFF FAIL
+     - -233.2 ps
+     - -110,900 ps
+     - -146.1 ps
+     - 1,348
+     - 7,205 router, 660 judged DRC
+     - 8,000 um2, 59,266 cells
+     - top-signoff-02.rst
