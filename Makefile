@@ -285,9 +285,14 @@ SCAN_SHIFT_DATABASE = $(call scan_shift_database,$(LEVEL))
 SCAN_SHIFT_LISTING = $(wildcard build/$(LEVEL)/reports/scan_chains.csv)
 SCAN_SHIFT_BLOCKS = $(if $(filter top,$(LEVEL)),--block-database "$(call scan_shift_database,slice)")
 
+# Each tool's time-out in seconds: Icarus shifted the routed top (about 310,000 cells with its slices) 768 of
+# its 1,914 cycles in the 900 s that serve the slice
+SCAN_SHIFT_TIMEOUT_slice := 900
+SCAN_SHIFT_TIMEOUT_top := 3600
+
 check-scan-shift: LEVEL ?= slice
 check-scan-shift:
-	@scripts/scan_shift.py --database "$(SCAN_SHIFT_DATABASE)" $(SCAN_SHIFT_BLOCKS) \
+	@scripts/scan_shift.py --database "$(SCAN_SHIFT_DATABASE)" $(SCAN_SHIFT_BLOCKS) --timeout $(SCAN_SHIFT_TIMEOUT_$(LEVEL)) \
 	  $(if $(SCAN_SHIFT_LISTING),--listing $(SCAN_SHIFT_LISTING)) --work build/own_checks/scan_shift/$(LEVEL)
 include flow/top_route.mk
 include flow/power.mk

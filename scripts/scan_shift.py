@@ -223,11 +223,23 @@ def read_liberty(types):
 
 # Netlists
 
+# Physical-only cells, left out of the netlist: a final database has a filler in every gap of its rows (771,564
+# at the top), which has no logic and made the simulation run past its time-out
+PHYSICAL_TYPES = "CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST"
+
+
 def write_netlist(database, output, timeout):
     """Writes a structural netlist of a database with OpenROAD, reading the database only."""
     script = output + ".tcl"
     with open(script, "w") as file:
-        file.write(f"read_db {{{os.path.abspath(database)}}}\nwrite_verilog {{{os.path.abspath(output)}}}\n")
+        file.write(f"read_db {{{os.path.abspath(database)}}}\n"
+                   "set physical {}\n"
+                   "foreach lib [[ord::get_db] getLibs] {\n"
+                   "  foreach master [$lib getMasters] {\n"
+                   f"    if {{[$master getType] in {{{PHYSICAL_TYPES}}}}} {{ lappend physical [$master getName] }}\n"
+                   "  }\n"
+                   "}\n"
+                   f"write_verilog -remove_cells $physical {{{os.path.abspath(output)}}}\n")
     if os.path.exists(output):
         os.remove(output)
     run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script], timeout)
