@@ -622,3 +622,13 @@ The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires
      - 7,205 router, 660 judged DRC
      - 8,000 um2, 59,266 cells
      - top-signoff-02.rst
+   * - checks-03
+     - 3f1b931fc159
+     - the project's own checks on both final databases and sign-off runs
+     - -286.3 ps flat
+     - -175,302.3 ps flat
+     - -146.1 ps flat
+     -
+     -
+     -
+     - checks-03.rst

@@ -49,16 +49,17 @@ The top is not signed off. Each miss, with its reading:
 - **lvs**: ``284 shorts: VDD to VSS to _00079_ to _00241_, fill_data[254] to fill_data[255] ...``, the shorts of
   the same cut route.
 - **drc**: 660 judged markers in 15 rules (M4 to M7 spacing and bends, V3 to V6 spacing) on the 776 windows
-  that the run drew; by place, 396 in the spine (103 of them at x 120 to 140 um, the column with the most router
-  violations in top-route-08) and 212 where the fill bus drops from its pins at the top edge of s1. 476,525 markers lie in
-  rules that stock blocks break too and are not judged.
+  that the run drew; by place, 396 in the spine (103 of them at x 120 to 140 um, the column with the most
+  router violations in top-route-08) and 212 where the fill bus drops from its pins at the top edge of s1.
+  476,525 markers lie in rules that stock blocks break too and are not judged.
 - **ir**: ``drop/VDD: 2.2671 % (at most 1.9), 15.9 mV at clkbuf_leaf_12_clk_regs (0.486, 286.2)`` and
   ``drop/VSS: 2.1164 % (at most 1.9), 14.8 mV at g_slice[5].u_slice (59.238, 211.821)``, at 299.99 mW
   (284.70 mW of it the eight slices at the 35.59 mW of their own run). The VDD worst lies at the die's left
   edge, in the short leg, where the bump array's first column stands at x 30 to 38 um; the grid there was not yet
   read further.
-- **slack**, functional mode: ``setup/func/SS: -0.2332 ns ... u_normalize.g_channel[0].u_channel.subnormal_shift[1]_reg/QN
-  to u_normalize.g_channel[1].u_channel.aligned_4[27]_reg/D; 1714 of 21467 endpoints miss``: a register of
+- **slack**, functional mode: ``setup/func/SS: -0.2332 ns ...``, from
+  ``u_normalize.g_channel[0].u_channel.subnormal_shift[1]_reg/QN`` to
+  ``u_normalize.g_channel[1].u_channel.aligned_4[27]_reg/D``, ``1714 of 21467 endpoints miss``: a register of
   channel 0 drives channel 1's alignment, so synthesis has merged the channels' equal registers into one that
   drives all four. Hold: ``-0.11017 ns`` at SS and ``-0.14608 ns`` at FF, ``norm_out_data[26]_reg/QN to
   u_result_fifo.entry[1412]_reg/D``, 3,714 endpoints at FF; the result FIFO's registers are clocked late (below).
@@ -87,8 +88,9 @@ logic). The mutants group's two survivors:
 For survivor 4 the bench gained a case (case 16, commit fa454ae) whose sixteen results lie just above a rounding
 midpoint, so that the lost carry rounds each one down; with that mutation in a scratch copy of the RTL the norm
 run failed with 8 errors (``got R 4eb2 G 56c2 B 52c9 A 52ca, expected R 4eb2 G 56c2 B 52ca A 52ca``), and on
-the RTL every run passed (``signoff --only bench``: 16 of 16). This run's mutants figure predates that case, and
-the mutants group has not been run again since. Survivor 25, an inverted clock on a weight capture gate, is the
-survivor that bench-01 lists: in zero-delay simulation it is not seen at the ports, and it stays a listed miss.
+the RTL every run passed (``signoff --only bench``: 16 of 16). This run's mutants figure predates that case. The
+mutants group of CI on commit 73039c4 (the same draw) then listed survivor 25 alone. Survivor 25, an inverted
+clock on a weight capture gate, is the survivor that bench-01 lists: in zero-delay simulation it is not seen at
+the ports, and it stays a listed miss.
 
 signoff/pending now holds one row for each open group with these figures.
