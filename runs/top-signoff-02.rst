@@ -59,9 +59,9 @@ The top is not signed off. Each miss, with its reading:
   read further.
 - **slack**, functional mode: ``setup/func/SS: -0.2332 ns ...``, from
   ``u_normalize.g_channel[0].u_channel.subnormal_shift[1]_reg/QN`` to
-  ``u_normalize.g_channel[1].u_channel.aligned_4[27]_reg/D``, ``1714 of 21467 endpoints miss``: a register of
-  channel 0 drives channel 1's alignment, so synthesis has merged the channels' equal registers into one that
-  drives all four. Hold: ``-0.11017 ns`` at SS and ``-0.14608 ns`` at FF, ``norm_out_data[26]_reg/QN to
+  ``u_normalize.g_channel[1].u_channel.aligned_4[27]_reg/D``, ``1714 of 21467 endpoints miss``. The start is
+  the reciprocal's subnormal_shift register (rtl/top/tfu_reciprocal.sv), one register in the RTL, which the
+  netlist names after the net of channel 0's port; it feeds the alignment shifter of all four channels. Hold: ``-0.11017 ns`` at SS and ``-0.14608 ns`` at FF, ``norm_out_data[26]_reg/QN to
   u_result_fifo.entry[1412]_reg/D``, 3,714 endpoints at FF; the result FIFO's registers are clocked late (below).
   Setup at FF is met (+24.0 ps), and shift mode meets setup at every corner (+607.0 ps at SS).
 - **clocks**: ``port_skew/func/SS/clk: 0.1096 ns (at most 0.04715), u_result_fifo.entry[1410]_reg/CLK at 1.005,
