@@ -85,7 +85,8 @@ Clock skew
    PASS slew slice clock pins TT: 24.6 ps at g_slice[7].u_slice/clk (at most 60); 0 of 8 clock pins over
 
 The same lateness at TT (+147.1 ps) and FF (+143.6 ps): the top's tree was balanced on placement estimates of
-M5 wires, and on the extracted leaves of M2 and M3 it lands about 150 ps after the slices (top-route-09).
+M5 wires, and on the extracted leaves of M2 and M3 its registers land up to 154 ps after the slices'
+(top-route-09).
 
 Flat IR drop
 ------------
