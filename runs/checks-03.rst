@@ -101,10 +101,10 @@ Flat IR drop
    flat_ir: VSS worst drop 17.19 mV, 2.46% of 0.70 V, at g_slice[6].u_slice/footprint_banks.g_set[1].g_bank[2].ram.ram (109.0, 352.2) um
    PASS flat ir VSS: 2.46% (17.19 mV) against 3% (21.0 mV) at 1.25 times the workload's power
 
-The VDD worst is the clock's pad chain (delaybuf_*_clk), which the tree stage put at the clock port on the
-short leg's left edge, 0.5 um from the die's edge and about 30 um from the first column of bumps; the top's own
-sign-off run finds its VDD worst there too (clkbuf_leaf_12_clk_regs at (0.486, 286.2), top-signoff-02). Inside
-the slices the drop stays under 17.2 mV. The memories' power is the kit's abstract model's, so these figures
+The VDD worst is a buffer of the clock's pad chains (delaybuf_23_clk), which the tree stage placed on the short
+leg's left edge at y 291 um, 0.5 um from the die's edge and about 30 um from the first column of bumps; the
+top's own sign-off run finds its VDD worst beside it (clkbuf_leaf_12_clk_regs at (0.486, 286.2), top-signoff-02).
+Inside the slices the drop stays under 17.2 mV. The memories' power is the kit's abstract model's, so these figures
 are estimates.
 
 .. image:: checks-03-flat_VDD.png
