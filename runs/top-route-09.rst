@@ -43,11 +43,12 @@ register is reached at 1,017.4 ps, so the data may change 220 ps before the regi
 from ``make flat-timing`` on the parasitics that the unfinished sign-off run of top-route-07 extracted from the
 same wires: fill_data[1] to u_fill_dist.u_buffer.entry[516].)
 On the capture side the register tree ``clk_regs`` spends 600 ps from its root buffer to the leaf, 76 to 93 ps
-in each of its four trunk buffers, three of which drive 106 to 218 um, mostly of M4 and M5. Its leaves run on M2 and M3
-(for example clknet_leaf_44_clk_regs: 40.7 um of M2, 19.9 um of M3), whose resistance is 2.4 and 1.9 times
-M5's, while the tree's stages estimate every clock wire as M5 (``set_wire_rc -clock -layer M5``). The pads that
-the tree stage put at the register tree's root (five BUFx12 on this path, 125 ps) were counted on those
-estimates, so on extracted wires the register tree lands about 220 ps after the slices that it was balanced to.
+in each of its four trunk buffers, three of which drive 106 to 218 um, mostly of M4 and M5. Its leaves run on
+M2 and M3 (for example clknet_leaf_44_clk_regs: 40.7 um of M2, 19.9 um of M3), whose resistance is 2.4 and 1.9
+times M5's, while the tree's stages estimate every clock wire as M5 (``set_wire_rc -clock -layer M5``). The
+pads that the tree stage put at the register tree's root (five BUFx12 on this path, 125 ps) were counted on
+those estimates, so on extracted wires this register lands 220 ps after the slice register that the fill
+port's delay refers to.
 The setup report of the final database shows the same lateness the other way: source latency 1,024.0 ps at
 slice_pop[1]_reg against 535.5 ps at the slice's clock pin.
 
