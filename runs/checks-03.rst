@@ -104,7 +104,10 @@ Flat IR drop
 The VDD worst is a buffer of the clock's pad chains (delaybuf_23_clk), which the tree stage placed on the short
 leg's left edge at y 291 um, 0.5 um from the die's edge and about 30 um from the first column of bumps; the
 top's own sign-off run finds its VDD worst beside it (clkbuf_leaf_12_clk_regs at (0.486, 286.2), top-signoff-02).
-Inside the slices the drop stays under 17.2 mV. The memories' power is the kit's abstract model's, so these figures
+Most of the drop is the top's grid: 15.07 mV of the 21.40 reach the slices' M6 straps. At the left edge the
+first VDD straps on M5 to M7 stand at x 7.15 to 7.65 um (``build/top/2_pdn.odb``, read by a script that is no
+part of the flow), so the cells from x 0 to 7 um draw their current along the M1 and M2 rails alone. Inside the
+slices the drop stays under 17.2 mV. The memories' power is the kit's abstract model's, so these figures
 are estimates.
 
 .. image:: checks-03-flat_VDD.png
