@@ -10,7 +10,7 @@ own chain to the final database, GDS and hand-off views, at commit d1a5872 with 
 
 The two settings on the command line match the route that was already built, so make kept it. The third turns
 off hold repair on the routed wires, for the reason below; the flow's defaults (64 iterations, repair on) were
-not run to the end in this session.
+not yet run to the end.
 
 Hold repair on the routed wires, stopped
 ----------------------------------------
