@@ -632,3 +632,13 @@ The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires
      -
      -
      - checks-03.rst
+   * - top-route-10
+     - 3f1b931fc159
+     - full detailed route from the global routes, first five iterations, outside make
+     -
+     -
+     -
+     - 1,348
+     - 1,728 after five iterations
+     -
+     - top-route-10.rst
