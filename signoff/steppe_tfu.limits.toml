@@ -83,3 +83,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_8_quads"
 max = 256
+
+# outline at RTL freeze: the L's bounding box, as the die area figure measures it. Eight slices of about
+# 123.5 um square at the partitions' 53% utilization, channels of at most 12 um, the spine, the normalizer
+# region and the AHB strip make about 708 x 587 um; the bound leaves 3.5% for the fill entry.
+[[goal]]
+figure = "die_area_um2"
+max = 430000

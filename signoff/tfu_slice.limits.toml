@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram7_128x64 = 0.15
 macro_mw.fakeram_256x64 = 0.2
+
+# outline at RTL freeze: 7,801 um2 of routed cells, taps and memories at the specification's 53% utilization
+# need a 121.3 um square core, about 123.5 um square with the margins (15,250 um2); the bound leaves 2%
+[[goal]]
+figure = "die_area_um2"
+max = 15600
