@@ -62,7 +62,7 @@ $(SLICE)/2_scan.odb: $(SLICE)/2_scan.stamp
 	@$(RUN) scan $(SLICE)/logs/2_scan.log $(OPENDB_PYTHON) flow/scripts/scan_swap.py $(SLICE)/1_synth.v $@
 
 # Floorplan: outline, memories and pins, then rows and taps
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(BANK_MASTER) $(WEIGHT_MASTER) $(MACRO_HALO) \
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CELL_GROWTH) $(CORE_MARGIN) $(BANK_MASTER) $(WEIGHT_MASTER) $(MACRO_HALO) \
   $(HOLD_BAND) $(HOLD_BAND_DENSITY) $(PIN_LAYERS) $(PIN_STEP) $(PIN_ORDER) $(PIN_CENTRE) $(TAP_DISTANCE) $(PORT_BUFFER)
 
 $(SLICE)/3_floorplan.stamp: $(SLICE)/2_scan.odb FORCE

@@ -46,6 +46,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_FOLDERS = {"tfu_slice": "flow/scripts", "steppe_tfu": "flow/top"}
 
 # Stages of each level's flow that run before the chains are stitched, after global placement
+# Slice databases written before the clock tree
+PRE_TREE_STAGES = {"2_scan", "3_1_floorplan", "3_floorplan", "4_pdn", "5_1_global", "5_2_scan", "5_place"}
+
 UNSTITCHED_STAGES = {
     "tfu_slice": {"2_scan", "3_1_floorplan", "3_floorplan", "4_pdn", "5_1_global"},
     "steppe_tfu": {"1_floorplan", "2_pdn", "3_pins"},
@@ -458,10 +461,20 @@ def check_utilization(level, context):
     insts = [inst for inst in level.block.getInsts() if not is_fill(inst)]
     fill = sum(1 for inst in level.block.getInsts() if is_fill(inst))
     unplaced = [inst for inst in insts if not inst.isPlaced()]
-    total = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
-    utilization = total / core_area
-    figure = (f"{100 * utilization:.1f}% of {level.um(level.um(core_area)):.0f} um2 (cells, taps and memories; "
-              f"{fill} fillers left out), target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+                if not inst.getMaster().isBlock())
+    macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+                 if inst.getMaster().isBlock())
+
+    # Count the routed content ahead of the tree
+    # The target is the routed slice's, so a database before the tree is judged with the cell growth that the
+    # floorplan sized the outline for.
+    growth = number_setting("CELL_GROWTH") if level.stage in PRE_TREE_STAGES else 1.0
+    utilization = (cells * growth + macros) / core_area
+    counted = f"cells times {growth:.2f} for the tree and repair to come, " if growth != 1.0 else ""
+    figure = (f"{100 * utilization:.1f}% of {level.um(level.um(core_area)):.0f} um2 ({counted}cells, taps and "
+              f"memories; {fill} fillers left out), target {100 * UTILIZATION:.0f}% +- "
+              f"{100 * UTILIZATION_TOLERANCE:.0f} points")
     if unplaced:
         return FAIL, f"{figure}; {len(unplaced)} instances unplaced, first {plain(unplaced[0].getName())}"
     return (PASS if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9 else FAIL), figure

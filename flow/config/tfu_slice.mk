@@ -17,8 +17,11 @@ SYNTH_PLANNED_CELLS := 24000
 SCAN_ENABLE_PORT := scan_en
 
 # Floorplan
-# Utilization counts cells and memories over the core, as the specification does.
+# Utilization counts cells, taps and memories over the routed slice's core, as the specification does. From
+# the floorplan to the routed database of run signoff-02 the cells grew from 3,575 to 4,210 um2 with the tree,
+# repair, hold buffers and taps, so the outline is sized for 1.18 times the floorplan's cells.
 CORE_UTILIZATION := 0.53
+CELL_GROWTH := 1.18
 CORE_MARGIN := 1.08
 BANK_MASTER := fakeram7_128x64
 WEIGHT_MASTER := fakeram_256x64
@@ -108,7 +111,7 @@ VIEW_SOURCE ?= final
 VIEW_CORNERS := slow typical fast
 
 export DESIGN SLICE_SDC SYNTH_DELAY_PS SYNTH_FLOP_LIB SYNTH_PLANNED_CELLS SCAN_ENABLE_PORT
-export CORE_UTILIZATION CORE_MARGIN BANK_MASTER WEIGHT_MASTER MACRO_HALO HOLD_BAND HOLD_BAND_DENSITY
+export CORE_UTILIZATION CELL_GROWTH CORE_MARGIN BANK_MASTER WEIGHT_MASTER MACRO_HALO HOLD_BAND HOLD_BAND_DENSITY
 export PIN_LAYERS PIN_STEP PIN_ORDER PIN_CENTRE TAP_DISTANCE PORT_BUFFER PDN_M5_PITCH PDN_M6_PITCH PDN_LANE_DENSITY
 export PLACE_DENSITY PLACE_PAD SETUP_GOAL_PS SCAN_CHAINS SCAN_CHAIN_MAX SCAN_BAND CLOCK_PORT
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_WIRE_LAYER

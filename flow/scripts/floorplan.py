@@ -184,11 +184,15 @@ def main():
     cells += buffer_area
     log(STAGE, f"{buffers} port buffers to come, {buffer_area / square:.1f} um2")
 
-    # Size the outline
+    # Size the outline for the routed content
+    # The tree, timing repair, hold buffers and taps add to the cells after the floorplan, and the utilization
+    # target is that of the routed slice.
     site_width, row_height = site_size(design)
     utilization = float(os.environ["CORE_UTILIZATION"])
+    growth = float(os.environ["CELL_GROWTH"])
     margin = dbu(block, float(os.environ["CORE_MARGIN"]))
-    area = (cells + macros) / utilization
+    area = (cells * growth + macros) / utilization
+    log(STAGE, f"routed cells expected at {cells * growth / square:.1f} um2 ({growth:.3f} times)")
     width = max(math.sqrt(area), pin_span(block, len(pins)) - 2 * margin)
     width = snap_up(width, site_width)
     height = snap_up(area / width, 2 * row_height)
@@ -218,8 +222,9 @@ def main():
     place_pins(block, pins, die)
 
     # Report utilization
-    utilization = (cells + macros) / (width * height)
-    log(STAGE, f"utilization {100 * utilization:.1f}% of the core")
+    placed = (cells + macros) / (width * height)
+    routed = (cells * growth + macros) / (width * height)
+    log(STAGE, f"utilization {100 * placed:.1f}% of the core now, {100 * routed:.1f}% expected once routed")
     design.writeDb(output)
     log(STAGE, f"wrote {output}")
 
