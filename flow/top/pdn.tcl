@@ -41,11 +41,22 @@ set windows {}
 set halo [expr {round($::env(TOP_SLICE_HALO) * $units)}]
 foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   # Rows start a halo away from a slice, where tapcell cut them
-  lappend windows [list [expr {[lindex $left 1] + $halo}] [expr {[lindex $right 0] - $halo}]]
+  set low [expr {[lindex $left 1] + $halo}]
+  set high [expr {[lindex $right 0] - $halo}]
+
+  # Count only a channel that still holds rows across the slices' height
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $low && [$box xMax] <= $high && [$box yMin] >= $lowest} { incr rows }
+  }
+  if {$rows > 0} { lappend windows [list $low $high] }
 }
+puts "pdn: [llength $windows] vertical channels with rows between the long leg's slices"
 
 # M7 straps run over everything, VSS and VDD 5.4 um apart and centred on M7 tracks. Choose their phase so that
-# every vertical channel holds one strap of each net across its rows; otherwise those rails would float.
+# every vertical channel that holds rows gets one strap of each net across them; otherwise those rails would
+# float. With no such channel, the first strap stands half a step inside the die's left edge.
 set strap_width 0.544
 set strap_step [expr {round(5.4 * $units)}]
 set strap_span [expr {round($strap_width * $units)}]
@@ -54,13 +65,17 @@ set track [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 set best_offset -1
 set best_margin -1
 for {set centre [lindex $tracks 0]} {$centre < $strap_step} {incr centre $track} {
-  set margin $strap_step
-  set edge [expr {$centre - $strap_span / 2}]
-  foreach window $windows {
-    lassign $window low high
-    set first [expr {$low + (($edge - $low) % $strap_step + $strap_step) % $strap_step}]
-    set second_end [expr {$first + $strap_step + $strap_span}]
-    set margin [expr {min($margin, $high - $second_end)}]
+  if {[llength $windows]} {
+    set margin $strap_step
+    set edge [expr {$centre - $strap_span / 2}]
+    foreach window $windows {
+      lassign $window low high
+      set first [expr {$low + (($edge - $low) % $strap_step + $strap_step) % $strap_step}]
+      set second_end [expr {$first + $strap_step + $strap_span}]
+      set margin [expr {min($margin, $high - $second_end)}]
+    }
+  } else {
+    set margin [expr {$strap_step - abs($centre - $strap_step / 2)}]
   }
   if {$margin > $best_margin} {
     set best_margin $margin
@@ -71,8 +86,12 @@ if {$best_margin < 0} {
   error "no M7 phase puts both nets in every vertical channel"
 }
 set strap_offset [expr {$best_offset / double($units)}]
-puts [format "pdn: M7 straps centred at %.3f um mod 5.4, %.3f um clear of the channel rows' ends" $strap_offset \
-  [expr {$best_margin / double($units)}]]
+if {[llength $windows]} {
+  puts [format "pdn: M7 straps centred at %.3f um mod 5.4, %.3f um clear of the channel rows' ends" $strap_offset \
+    [expr {$best_margin / double($units)}]]
+} else {
+  puts [format "pdn: M7 straps centred at %.3f um mod 5.4" $strap_offset]
+}
 
 # Draw the top grid
 define_pdn_grid -name top -voltage_domains CORE
