@@ -131,6 +131,33 @@ def place(names, side, low, high, layers, pitch, start="centre"):
     return len(names)
 
 
+def spread(names, side, low, high, layer):
+    """Spreads names evenly over the free tracks of one layer between low and high, in order."""
+    edge = {"bottom": die.yMin(), "top": die.yMax(), "floor": long_top}[side]
+    side = {"floor": "top"}.get(side, side)
+    margin = microns(0.5)
+    free = [position for position in tracks(layer) if low + margin <= position <= high - margin
+            and clear(shape(side, edge, position, layer), layer)]
+    if len(free) < len(names):
+        sys.exit(f"pins: {len(names)} pins on {layer} need as many free tracks between {low / units} and "
+                 f"{high / units} um, and {len(free)} are free")
+    placed = []
+    for index, name in enumerate(names):
+        position = free[(2 * index + 1) * len(free) // (2 * len(names))]
+        term = block.findBTerm(name)
+        if term is None:
+            sys.exit(f"pins: the netlist has no port {name}")
+        pin = odb.dbBPin_create(term)
+        odb.dbBox_create(pin, tech.findLayer(layer), *shape(side, edge, position, layer))
+        pin.setPlacementStatus("FIRM")
+        placed.append(position)
+    closest = min(b - a for a, b in zip(placed, placed[1:]))
+    print(f"pins: {len(names):3d} on the {side} edge at {edge / units:.3f} um, {layer}, from {placed[0] / units:.3f} "
+          f"to {placed[-1] / units:.3f} um on {len(names)} of {len(free)} free tracks, at least "
+          f"{closest / units:.3f} um apart")
+    return len(names)
+
+
 def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
@@ -146,9 +173,13 @@ count += place(["req_valid", "req_ready", *bus("req_data", 64)], "inner",
                slices[0].yMax(), slices[5].yMin(), ["M4", "M6"], 0.144)
 
 # Fill enters on M7 over s1 next to the inner corner, and drops over s1 to the hub
+# The slices leave the top no horizontal layer, so each bit must drop straight down its own M7 track to the
+# spine. Packed on every second track over half of s1, the drops met the straps, ran out of tracks and turned
+# along the top of s1 (1,063 units of overflow there, run top-route-06). The pins are spread over the free M7
+# tracks across the whole of s1, about one in three, each on a track that runs clear of the straps.
 fill = ["fill_valid", "fill_ready", *bus("fill_slot", 3), "fill_grant_valid", *bus("fill_grant_slot", 3),
         *bus("fill_data", 512)]
-count += place(fill, "floor", slices[1].xMin(), slices[1].xMax(), ["M7"], 0.128, start="low")
+count += spread(fill, "floor", slices[1].xMin(), slices[1].xMax(), "M7")
 
 # Results leave at the long leg's right end, beside the normalizer
 count += place(["res_valid", "res_ready", *bus("res_data", 64)], "right",
