@@ -101,7 +101,7 @@ top-cts: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/reports/cts_timing.txt
 # Global routing, with repair on its estimate
 $(TOP_BUILD)/6_1_grt.stamp: $(TOP_BUILD)/5_cts.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ROUTE_SETTINGS) $(TOP_REPAIR_SETTINGS)" $< $(TOP_ROUTE_INPUTS) \
-	  flow/top/global_route.tcl flow/top/rows.tcl
+	  flow/top/global_route.tcl flow/top/route_resources.tcl flow/top/rows.tcl
 
 $(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/6_1_grt.stamp
 	@$(RUN) top_global_route $(TOP_BUILD)/logs/6_1_grt.log env STAGE_INPUT=$(TOP_BUILD)/5_cts.odb STAGE_OUTPUT=$@ \
@@ -122,7 +122,8 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.stamp
 # Hold repair on the extracted routed wires, extracted by the slice flow's script in a session of its own
 $(TOP_BUILD)/6_3_hold.stamp: $(TOP_BUILD)/6_2_route.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) \
-	  $(TOP_ROUTE_THREADS) $(TOP_ROUTE_HOLD_REPAIR) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/rows.tcl \
+	  $(TOP_ROUTE_THREADS) $(TOP_ROUTE_HOLD_REPAIR) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/route_hold.tcl flow/top/route_resources.tcl \
+	  flow/top/rows.tcl \
 	  flow/scripts/extract.tcl
 
 $(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp

@@ -5,17 +5,8 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(STAGE_REPORTS)
 source [file dirname [info script]]/rows.tcl
 
-# Route M2 to M7, the clock on M4 to M7
-# The specification gives the top M1 to M7, and M1 holds only the cells' own pins. M8 and M9 carry only power.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-
-# Derate M7 less
-# The top's M7 runs straight over the slices, with no cells below and no pins but the fill port's, so the
-# adjustment kept for pin access on the lower layers only hid tracks there. The fill bus's 512 pins take every
-# second M7 track over s1, and at the full adjustment their drops ran out of tracks and turned along the top of
-# s1, where the slices leave no horizontal layer (3,845 units of overflow over s1, run top-route-05).
-set_global_routing_layer_adjustment M7 $::env(TOP_M7_ADJUSTMENT)
+# Set the layers and their adjustments
+source [file dirname [info script]]/route_resources.tcl
 
 # Take the tree's non-default rules off
 # The router gave up one double-spaced clock net after each round of ten against overflow and started again, and

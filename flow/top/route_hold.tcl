@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold with the routed parasitics
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+source [file dirname [info script]]/route_resources.tcl
 global_route -start_incremental
 # Hold repair stops at its buffer limit (RSZ-0060) while the tree's skew at FF leaves thousands of misses, so
 # the stage goes on with the buffers placed so far and the misses stay in the reports.

@@ -1,0 +1,23 @@
+# Top routing resources
+
+# Route M2 to M7, the clock on M4 to M7
+# The specification gives the top M1 to M7, and M1 holds only the cells' own pins. M8 and M9 carry only power.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# Derate M7 less
+# The top's M7 runs straight over the slices, with no cells below and no pins but the fill port's, so the
+# adjustment kept for pin access on the lower layers only hid tracks there.
+set_global_routing_layer_adjustment M7 $::env(TOP_M7_ADJUSTMENT)
+
+# Leave M6 over the slices to the slices
+# The abstract clears each of the slice's M6 supply straps by 0.32 um on both sides, and the global router
+# counted those slots as horizontal tracks. The fill bus turned in them over s1, and detailed routing left 549
+# M6 shorts and 303 M6 spacing markers against the straps there (run top-route-10).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    { expr {$value / double($units)} }] -layer M6 -adjustment 1.0
+}
