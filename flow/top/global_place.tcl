@@ -19,6 +19,26 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 # Sign-off wants a buffer at every port that switches.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Buffer the inputs that buffer_ports leaves out
+# buffer_ports skips an input under case analysis. test_mode, which both sign-off modes hold so, then reached
+# its loads over 570 um from the pin (1.98 ns of slew at sign-off, run top-signoff-02).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inserted {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports || [set net [$bterm getNet]] eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName]
+  lappend inserted [$bterm getName]
+}
+puts "global_place: buffered [llength $inserted] inputs that buffer_ports left out: $inserted"
+
 # Place the fill port's buffers below the fill pins
 # The fill pins stand on M7 along the top edge of s1, and the only way down from them is M7 over s1, since the
 # slices leave the top no horizontal layer. Left to the placer, the port buffers and the input buffer's entries
