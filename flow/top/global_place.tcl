@@ -33,7 +33,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   if {[$bterm getName] in $clock_ports || [set net [$bterm getNet]] eq "NULL"} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName]
   lappend inserted [$bterm getName]
 }
