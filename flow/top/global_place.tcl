@@ -33,8 +33,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   if {[$bterm getName] in $clock_ports || [set net [$bterm getNet]] eq "NULL"} continue
   set loads [$net getITerms]
+  if {![llength $loads]} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name ${name}_input \
+    -net_name ${name}_buffered
   lappend inserted [$bterm getName]
 }
 puts "global_place: buffered [llength $inserted] inputs that buffer_ports left out: $inserted"
