@@ -232,8 +232,8 @@ earlier eight-stage split 300 to 350 ps short at SS.
      - Magnitude of W and its leading zeros.
      - Magnitude and sign of S.
    * - 3
-     - W normalized, table seed, position of the subnormal limit.
-     - Leading zeros of the magnitude.
+     - W normalized, table seed.
+     - Leading zeros of the magnitude, position of the subnormal limit.
    * - 4
      - Newton product p, reduced to two rows.
      - Magnitude shifted left as far as the subnormal limit allows.
@@ -256,7 +256,9 @@ earlier eight-stage split 300 to 350 ps short at SS.
      -
      - Final normalization, rounding to nearest even, infinity on overflow, sign.
 
-The sum is aligned before the product, so that only shifts of one place follow the multiplier.
+The sum is aligned before the product, so that only shifts of one place follow the multiplier. The reciprocal
+computes the position of the subnormal limit in stage 2, and each channel registers a copy of it beside the
+channel's alignment shifter.
 
 Top units
 ---------
@@ -1008,6 +1010,10 @@ The RTL of both levels is frozen at commit 177aad3. From then on the bench's cov
 its mutants, and an RTL change needs a reason from a report, a review or a failing test. A change asked for on
 the routed design is made as an ECO: a script on the frozen database, with any RTL or test change as a patch in
 eco/ that make applies to a copy.
+
+After the freeze the subnormal shift register was replicated in each normalizer channel, because the single
+register that fed all four channels' alignment shifters started the worst setup path of run top-signoff-02
+(-233.2 ps at SS).
 
 Area and outline
 ----------------

@@ -52,7 +52,7 @@ module tfu_normalize (
   end
 
   // Reciprocal
-  logic [5:0]  subnormal_shift_3;
+  logic [5:0]  subnormal_shift;
   logic [21:0] reciprocal_7;
   logic        zero_7;
   logic        weight_negative_7;
@@ -60,7 +60,7 @@ module tfu_normalize (
   tfu_reciprocal u_reciprocal (
     .stage_clock(stage_clock[7:2]),
     .weight_sum(weight_sum_1),
-    .subnormal_shift(subnormal_shift_3),
+    .subnormal_shift(subnormal_shift),
     .reciprocal(reciprocal_7),
     .zero(zero_7),
     .negative(weight_negative_7)
@@ -71,7 +71,7 @@ module tfu_normalize (
     tfu_normalize_channel u_channel (
       .stage_clock(stage_clock[10:2]),
       .sum(pixel_1[30*channel+:30]),
-      .subnormal_shift(subnormal_shift_3),
+      .subnormal_shift(subnormal_shift),
       .reciprocal(reciprocal_7),
       .weight_negative(weight_negative_7),
       .result(out_data[16*channel+:16])

@@ -38,6 +38,16 @@ module tfu_normalize_channel (
     negative_3 <= negative_2;
   end
 
+  // Subnormal limit
+  // Each channel registers its own copy of the limit, to be placed beside its shifter. Synthesis
+  // would merge the four equal copies, and the keep attribute on the flop holds them apart.
+  logic [5:0] subnormal_shift_3;
+
+  (* keep *)
+  always_ff @(posedge stage_clock[3]) begin
+    subnormal_shift_3 <= subnormal_shift;
+  end
+
   // Alignment before the product
   // The product needs a left shift of min(leading + 1 - reciprocal[21], subnormal_shift),
   // which puts its leading one at bit 50 or 49 or stops at the subnormal position. The
@@ -46,7 +56,7 @@ module tfu_normalize_channel (
   logic [5:0] limit;
   logic [5:0] early_shift;
 
-  assign limit = subnormal_shift - 6'd1;
+  assign limit = subnormal_shift_3 - 6'd1;
   assign early_shift = leading_3 < limit ? leading_3 : limit;
 
   logic [28:0] aligned_4;
@@ -56,8 +66,8 @@ module tfu_normalize_channel (
 
   always_ff @(posedge stage_clock[4]) begin
     aligned_4 <= magnitude_3 << early_shift;
-    headroom_4 <= subnormal_shift - early_shift;
-    limited_4 <= leading_3 >= subnormal_shift;
+    headroom_4 <= subnormal_shift_3 - early_shift;
+    limited_4 <= leading_3 >= subnormal_shift_3;
     negative_4 <= negative_3;
   end
 

@@ -45,6 +45,11 @@ module tfu_reciprocal (
     negative_2 <= weight_sum[21];
   end
 
+  // Subnormal limit
+  // The shift, 64 - (22 + e) or 43 for a zero sum, is the left shift of the product beyond
+  // which the result falls below 2^-14. Each channel registers its own copy.
+  assign subnormal_shift = zero_2 ? 6'd43 : 6'd22 + 6'(leading_2);
+
   // Normalize and look up the seed
   logic [20:0] normalized;
 
@@ -56,13 +61,10 @@ module tfu_reciprocal (
   logic        negative_3;
 
   // A zero sum keeps a normalized value of 0 and takes seed 2^12, so the Newton step
-  // gives exactly 2^21 and a scale of 2^-21 returns the sums unchanged. The subnormal
-  // shift, 64 - (22 + e) or 43 for a zero sum, is the left shift of the product beyond
-  // which the result falls below 2^-14.
+  // gives exactly 2^21 and a scale of 2^-21 returns the sums unchanged.
   always_ff @(posedge stage_clock[3]) begin
     normalized_3 <= normalized;
     seed_3 <= zero_2 ? 14'(1 << 12) : SEED[14*normalized[19:13] +: 14];
-    subnormal_shift <= zero_2 ? 6'd43 : 6'd22 + 6'(leading_2);
     zero_3 <= zero_2;
     negative_3 <= negative_2;
   end
