@@ -68,7 +68,7 @@ TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_SLICE_VIEW_LIBS) flow/scripts/constraints.tc
 # Clock tree, with the slices hung on it after
 $(TOP_BUILD)/5_1_tree.stamp: $(TOP_BUILD)/4_place.odb FORCE | $(TOP_BUILD)/reports
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_CTS_SETTINGS)" $< $(TOP_ROUTE_INPUTS) \
-	  flow/top/clock_tree.tcl flow/top/rows.tcl
+	  flow/top/clock_tree.tcl flow/top/clock_groups.tcl flow/top/rows.tcl
 
 $(TOP_BUILD)/5_1_tree.odb: $(TOP_BUILD)/5_1_tree.stamp
 	@$(RUN) top_clock_tree $(TOP_BUILD)/logs/5_1_tree.log env STAGE_INPUT=$(TOP_BUILD)/4_place.odb STAGE_OUTPUT=$@ \
@@ -107,16 +107,25 @@ $(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/6_1_grt.stamp
 	@$(RUN) top_global_route $(TOP_BUILD)/logs/6_1_grt.log env STAGE_INPUT=$(TOP_BUILD)/5_cts.odb STAGE_OUTPUT=$@ \
 	  STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/global_route.tcl
 
-top-route-global: $(TOP_BUILD)/6_1_grt.odb
+# Clock balance on the global routes, at SS alone
+$(TOP_BUILD)/6_1_balance.stamp: $(TOP_BUILD)/6_1_grt.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ROUTE_SETTINGS) $(TOP_CLOCK_PAD_BUFFER)" $< $(TOP_ROUTE_INPUTS) \
+	  flow/top/clock_balance.tcl flow/top/clock_groups.tcl flow/top/route_resources.tcl flow/top/rows.tcl
+
+$(TOP_BUILD)/6_1_balance.odb: $(TOP_BUILD)/6_1_balance.stamp
+	@$(RUN) top_clock_balance $(TOP_BUILD)/logs/6_1_balance.log env STAGE_INPUT=$(TOP_BUILD)/6_1_grt.odb \
+	  STAGE_OUTPUT=$@ $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/clock_balance.tcl
+
+top-route-global: $(TOP_BUILD)/6_1_balance.odb
 
 # Detailed routing, by the slice flow's script
-$(TOP_BUILD)/6_2_route.stamp: $(TOP_BUILD)/6_1_grt.odb FORCE
+$(TOP_BUILD)/6_2_route.stamp: $(TOP_BUILD)/6_1_balance.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS)" $< \
 	  flow/top/detail_route.tcl \
 	  $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
 
 $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.stamp
-	@$(RUN) top_detail_route $(TOP_BUILD)/logs/6_2_route.log env STAGE_INPUT=$(TOP_BUILD)/6_1_grt.odb STAGE_OUTPUT=$@ \
+	@$(RUN) top_detail_route $(TOP_BUILD)/logs/6_2_route.log env STAGE_INPUT=$(TOP_BUILD)/6_1_balance.odb STAGE_OUTPUT=$@ \
 	  $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/detail_route.tcl
 
 # Hold repair on the extracted routed wires, extracted by the slice flow's script in a session of its own

@@ -89,56 +89,9 @@ proc time_tree {} {
 set ::clock_tree_built 1
 time_tree
 
-# Give the clock arrival at a pin, midway between early and late, in ps
-proc arrival {pin} {
-  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
-}
+# Read the procedures that measure and pad the tree
+source [file dirname [info script]]/clock_groups.tcl
 
-# Find the STA pin of a database pin
-proc sta_pin {iterm} {
-  get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
-}
-
-# Group the registers by the gate or the leaf above them
-# A gated group is moved against the others by hanging its gate on an earlier net or padding it. The builder's
-# own tree spread the ungated flops over 280 ps at SS, those in the short leg's channel last (run
-# top-cts-02), so each ungated leaf buffer is a group of its own and is moved in the same way.
-proc group_registers {} {
-  set groups {}
-  foreach pin [all_registers -clock $::env(CLOCK_PORT) -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    set leaf [[$iterm getNet] getFirstOutput]
-    set net [$iterm getNet]
-    set group ""
-    while {$group eq ""} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        set group [expr {$leaf eq "NULL" ? "port" : [[$leaf getInst] findITerm A]}]
-      } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set group [[$driver getInst] findITerm CLK]
-      } else {
-        set net [[[$driver getInst] findITerm A] getNet]
-      }
-    }
-    dict lappend groups $group [arrival $pin]
-  }
-  return $groups
-}
-
-# Measure each group's mean arrival, and the mean of every register
-proc group_means {groups} {
-  set means {}
-  dict for {group times} $groups {
-    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
-}
-proc register_mean {groups} {
-  set times [concat {*}[dict values $groups]]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
 set groups [group_registers]
 set means [group_means $groups]
 set ungated [register_mean $groups]
@@ -147,20 +100,7 @@ puts [format "clock_tree: %d groups from %.1f to %.1f ps, registers at %.1f ps o
   [tcl::mathfunc::max {*}[dict values $means]] $ungated]
 
 # Read the slice's own latency
-# The slice's view gives its tree as the clock tree paths of its clock pin. The mean of the shortest and the
-# longest stands for its registers.
-set file [open $::env(SLICE_SLOW_LIB)]
-set text [read $file]
-close $file
-set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
-foreach {whole side value} [regexp -all -inline $pattern $text] {
-  set slice_$side $value
-}
-if {![info exists slice_min] || ![info exists slice_max]} {
-  error "clock_tree: $::env(SLICE_SLOW_LIB) has no clock tree paths"
-}
-set slice_latency [expr {($slice_min + $slice_max) / 2.0}]
-puts [format "clock_tree: slice latency %.1f to %.1f ps, taken as %.1f ps" $slice_min $slice_max $slice_latency]
+set slice_latency [slice_latency $::env(SLICE_SLOW_LIB)]
 
 # Hang a clock pin on a net
 # The pin gets a branch buffer beside the net's driver and a buffer of its own beside it, and the long wire
@@ -351,16 +291,6 @@ time_tree
 repair_clock_nets -max_wire_length $::env(CLOCK_REPEATER_UM)
 time_tree
 
-# Measure the slices
-proc slice_arrivals {} {
-  global slices
-  set times {}
-  foreach slice $slices {
-    dict set times $slice [arrival [sta_pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]]]
-  }
-  return $times
-}
-
 # Hang late slices and gates again, earlier by as much as they are late
 foreach round {1 2 3} {
   set means [group_means [group_registers]]
@@ -396,21 +326,6 @@ foreach round {1 2 3} {
 # A slice clocked late against the top's flops would miss hold on its outputs.
 set pad_master [$db findMaster $::env(CLOCK_PAD_BUFFER)]
 set padded 0
-proc pad {pins count} {
-  global pad_master padded block
-  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    lassign [[$block findBTerm $::env(CLOCK_PORT)] getFirstPinLocation] found x y
-  } else {
-    lassign [[$driver getInst] getLocation] x y
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell [$pad_master getName] -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_pad_$padded \
-      -net_name clock_pad_$padded
-    incr padded
-  }
-}
 set late [expr {[tcl::mathfunc::max {*}[dict values $slice_times]] - $slice_target}]
 if {$late > $tolerance} {
   set root_loads {}
@@ -419,36 +334,12 @@ if {$late > $tolerance} {
       lappend root_loads [sta_pin $iterm]
     }
   }
-  pad $root_loads [expr {int(ceil($late / $pad_ps))}]
+  pad $root_loads [expr {int(ceil($late / $pad_ps))}] clock_pad
   time_tree
   set target [register_mean [group_registers]]
   set slice_target [expr {$target - $slice_latency}]
   puts [format "clock_tree: the latest slice was %.1f ps late, so the tree's root is padded to %.1f ps" \
     $late $target]
-}
-
-# Tell whether a clock pin lies below one of a set of pins
-proc below_any {iterm pins} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      return 0
-    }
-    if {[dict exists $pins $input]} {
-      return 1
-    }
-    set net [$input getNet]
-  }
-  return 0
 }
 
 # Pad the early groups and slices
@@ -468,13 +359,13 @@ foreach round {1 2} {
   dict for {group mean} $early {
     set count [expr {int(floor(($target - $mean) / $pad_ps))}]
     if {$count > 0 && ![below_any $group $early]} {
-      pad [sta_pin $group] $count
+      pad [sta_pin $group] $count clock_pad
     }
   }
   dict for {slice time} $slice_times {
     set count [expr {int(floor(($slice_target - $time) / $pad_ps))}]
     if {$slice_target - $time > $tolerance && $count > 0} {
-      pad [sta_pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]] $count
+      pad [sta_pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]] $count clock_pad
     }
   }
   time_tree

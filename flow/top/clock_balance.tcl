@@ -1,0 +1,129 @@
+# Top clock balance on the global routes
+# The tree stage counted its pads on clock wires estimated as M5, while the router takes the leaves on M2 and M3
+# at twice M5's resistance. On extracted wires the top's registers then landed up to 154 ps after the slices'
+# registers (run checks-03), so the pads are counted again here, on the global routes' own layers. The stage
+# loads the slow corner alone, as the tree stage does: with two corners loaded, a pin's early arrival is the
+# fast corner's.
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source [file dirname [info script]]/rows.tcl
+source [file dirname [info script]]/clock_groups.tcl
+
+# Read the constraints and the routes
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/constraints.tcl
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/route_resources.tcl
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Find the slices and their latency
+set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set slice_latency [slice_latency $::env(SLICE_SLOW_LIB)]
+set pad_master [$db findMaster $::env(CLOCK_PAD_BUFFER)]
+set padded 0
+
+# Report the spread of the registers and slices about the slices' mean
+proc report_balance {label} {
+  global slice_latency
+  set groups [group_registers]
+  set times [concat {*}[dict values $groups]]
+  set slice_times [dict values [slice_arrivals]]
+  set slice_mean [expr {[tcl::mathop::+ {*}$slice_times] / [llength $slice_times] + $slice_latency}]
+  set outside [llength [lmap time $times { expr {abs($time - $slice_mean) > 30.0 ? 1 : [continue]} }]]
+  puts [format "clock_balance: %s: slices' registers at %.1f ps (pins %.1f to %.1f), top registers %.1f to\
+    %.1f ps, %d of %d more than 30 ps from the slices' mean" $label $slice_mean \
+    [tcl::mathfunc::min {*}$slice_times] [tcl::mathfunc::max {*}$slice_times] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times] $outside [llength $times]]
+  return [list $groups $slice_mean]
+}
+
+# Give the arrival that a share of the values reach
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]
+}
+
+# Pad up to one target in rounds, each measured on the routes of the round before
+# Pads only delay, so the target is the arrival that nine in ten of the top's registers reach, or the slices'
+# registers if they are later. A pad buffer put ahead of one register's clock pin added 42 ps on the global
+# routes, against the 24 ps that the tree stage allows, so each round counts 40 ps a pad and stops short of the
+# target, and the next round measures again.
+set pad_ps 40.0
+set tolerance 8.0
+detailed_placement
+foreach round {1 2 3} {
+  lassign [report_balance "round $round"] groups slice_mean
+  set means [group_means $groups]
+  set times [concat {*}[dict values $groups]]
+  set target [expr {max([percentile $times 0.9], $slice_mean)}]
+  global_route -start_incremental
+  set before $padded
+
+  # Pad the early gates and leaves, each below no other early one
+  set early {}
+  dict for {group mean} $means {
+    if {$group ne "port" && $target - $mean > $tolerance} {
+      dict set early $group $mean
+    }
+  }
+  dict for {group mean} $early {
+    set count [expr {int(floor(($target - $mean) / $pad_ps))}]
+    if {$count > 0 && ![below_any $group $early]} {
+      pad [sta_pin $group] $count clock_balance_pad
+    }
+  }
+
+  # Pad the early slices
+  dict for {slice time} [slice_arrivals] {
+    set count [expr {int(floor(($target - $slice_latency - $time) / $pad_ps))}]
+    if {$count > 0} {
+      pad [sta_pin [$slice findITerm $::env(SLICE_CLOCK_PIN)]] $count clock_balance_pad
+    }
+  }
+  puts [format "clock_balance: round %d, target %.1f ps, %d pad buffers" $round $target [expr {$padded - $before}]]
+
+  # Legalize and route the changed nets
+  lassign [move_stranded_cells nearest] count mean
+  puts [format "clock_balance: moved %d cells from blocked ground, %.1f um on average" $count $mean]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_balance_$round.rpt
+  estimate_parasitics -global_routing
+  if {$padded == $before} break
+}
+
+# Check the placement and report
+utl::teeStringBegin
+check_placement -verbose
+set placement_log [string trim [utl::teeStringEnd]]
+if {$placement_log ne ""} {
+  error "clock_balance: check_placement found illegal cells"
+}
+lassign [report_balance "balanced with $padded pad buffers"] groups slice_mean
+
+# Count the register clock pins over the specification's 60 ps of clock slew, here at SS
+set slews [lmap pin [all_registers -clock $::env(CLOCK_PORT) -edge_triggered -clock_pins] {
+  get_property $pin slew_max_rise
+}]
+set over [llength [lmap slew $slews { expr {$slew > 60.0 ? 1 : [continue]} }]]
+puts [format "clock_balance: clock slew at SS up to %.1f ps, %d of %d register clock pins over 60 ps" \
+  [tcl::mathfunc::max {*}$slews] $over [llength $slews]]
+set file [open $::env(STAGE_REPORTS)/clock_balance.txt w]
+puts $file [format "slice_mean_ps %.1f\npad_buffers %d" $slice_mean $padded]
+dict for {group mean} [group_means $groups] {
+  puts $file [format "group %s registers %d mean %.1f" [expr {$group eq "port" ? "port" : [get_full_name [sta_pin $group]]}] \
+    [llength [dict get $groups $group]] $mean]
+}
+dict for {slice time} [slice_arrivals] {
+  puts $file [format "slice %s pin %.1f with latency %.1f" [$slice getName] $time [expr {$time + $slice_latency}]]
+}
+close $file
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(STAGE_OUTPUT)
+puts "clock_balance: wrote $::env(STAGE_OUTPUT)"
