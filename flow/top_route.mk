@@ -15,8 +15,11 @@ TOP_SLICE_VIEW_LIBS = $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_TYPICAL_LIB) $(TOP_SLICE
 # registers and slices
 TOP_CLOCK_GATES := 19
 TOP_CTS_BUFFER_DISTANCE := 80
-TOP_CTS_CLUSTER_SIZE := 30
-TOP_CTS_CLUSTER_DIAMETER := 50
+# Leaves of 30 flops within 50 um drove their clock pins at up to 329 ps of slew at SS on the global routes,
+# 2,706 of 8,050 pins over the specification's 60 ps (top-route-06's routes, balanced). The slice's leaves of
+# 20 flops within 25 um pass sign-off's clock slew.
+TOP_CTS_CLUSTER_SIZE := 20
+TOP_CTS_CLUSTER_DIAMETER := 25
 # Repeaters on the wires to the slices and the moved gates, at most this far apart in um
 TOP_CLOCK_REPEATER_UM := 100
 TOP_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L

@@ -32,8 +32,8 @@ puts "clock_tree: [llength $slices] slices taken off $::env(CLOCK_PORT)"
 # Build the tree
 # The builder balances the clock gates' branches against the ungated flops by their insertion delay. Without it
 # (-no_insertion_delay) each gated group came after the ungated flops by its gate's own subtree, up to 490 ps
-# in run top-route-01. Clusters of 30 flops within 50 um, buffers kept off the slices, and trunk buffers 80 um
-# apart gave the narrowest spread of the arrivals at SS in run top-cts-02 (740 to 960 ps).
+# in run top-route-01. Buffers are kept off the slices, and trunk buffers 80 um apart gave the narrowest spread
+# of the arrivals at SS in run top-cts-02 (740 to 960 ps). The leaves' clusters are sized for clock slew.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
