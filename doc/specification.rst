@@ -707,7 +707,9 @@ region and the AHB strip lie between slices and the die edge, not between two sl
    * - Pins
      - Edge
    * - ``fill_*``, ``fill_grant_*``
-     - Notch edge of the long leg above s1, next to the inner corner, on M7. The bus drops over s1 to the hub.
+     - Notch edge of the long leg above s1, next to the inner corner, on M7. The pins are spread over the free
+       M7 tracks across the whole of s1, about one in three, so that each bit drops straight down its own track
+       to the spine.
    * - ``req_*``
      - Notch edge of the short leg at the right end of the s0/s5 channel.
    * - ``res_*``
