@@ -99,6 +99,58 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing [expr {5.4 - $strap_width}] -pitch 10.8 \
   -offset $strap_offset -starts_with GROUND
+
+# Add a strap at each edge where rows end far from a strap of one net
+# The cells at the ends of the rows draw their current along the M1 and M2 rails alone up to the first strap of
+# each net. The top's worst VDD drop was a clock buffer 0.5 um from the die's left edge, with the first VDD strap
+# 7.15 um away (runs top-signoff-02 and checks-03). Each net gets a strap of its own 1 to 2.5 um inside any
+# vertical edge of the rows whose nearest strap of that net inside it stands more than 3 um away.
+set edges_x {}
+foreach row [$block getRows] {
+  lappend edges_x [[$row getBBox] xMin] [[$row getBBox] xMax]
+}
+set left_edge [tcl::mathfunc::min {*}$edges_x]
+set edges_x [list $left_edge {*}[lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] xMax }]]]
+set strap_centres {}
+foreach net {VSS VDD} phase {0 1} {
+  set first [expr {round($strap_offset * $units) + $phase * $strap_step}]
+  dict set strap_centres $net [list $first [expr {2 * $strap_step}]]
+}
+proc strap_distance {x net {side 0}} {
+  global strap_centres
+  lassign [dict get $strap_centres $net] first pitch
+  set index [expr {$side > 0 ? int(ceil(double($x - $first) / $pitch)) : $side < 0 ? \
+    int(floor(double($x - $first) / $pitch)) : round(double($x - $first) / $pitch)}]
+  expr {abs($x - ($first + $index * $pitch))}
+}
+set edge_straps 0
+foreach edge $edges_x {
+  set inward [expr {$edge == $left_edge ? 1 : -1}]
+  foreach net {VDD VSS} other {VSS VDD} {
+    if {[strap_distance $edge $net $inward] <= round(3.0 * $units)} continue
+
+    # Take the first track from 1 um inward that clears the other net's straps
+    set found 0
+    foreach depth {1.0 1.5 2.0 2.5} {
+      set centre [expr {$edge + $inward * round($depth * $units)}]
+      set centre [expr {[lindex $tracks 0] + round(double($centre - [lindex $tracks 0]) / $track) * $track}]
+      if {[strap_distance $centre $other] >= $strap_span + round(0.5 * $units)} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error [format "pdn: no room for a %s strap inside x %.3f um" $net [expr {$edge / double($units)}]]
+    }
+    add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch [expr {10 * [[$block getDieArea] dx] / double($units)}] \
+      -offset [expr {($centre - [[$block getCoreArea] xMin]) / double($units)}] -nets $net
+    puts [format "pdn: %s edge strap centred at %.3f um, inside x %.3f um" $net [expr {$centre / double($units)}] \
+      [expr {$edge / double($units)}]]
+    incr edge_straps
+  }
+}
+puts "pdn: $edge_straps edge straps on M7"
+
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $mesh_y \
   -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $mesh_x \
