@@ -10,14 +10,34 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMEN
 # adjustment kept for pin access on the lower layers only hid tracks there.
 set_global_routing_layer_adjustment M7 $::env(TOP_M7_ADJUSTMENT)
 
-# Leave M6 over the slices to the slices
+# Leave M2 to M6 over the slices to the slices
 # The abstract clears each of the slice's M6 supply straps by 0.32 um on both sides, and the global router
 # counted those slots as horizontal tracks. The fill bus turned in them over s1, and detailed routing left 549
-# M6 shorts and 303 M6 spacing markers against the straps there (run top-route-10).
-foreach inst [[ord::get_db_block] getInsts] {
+# M6 shorts and 303 M6 spacing markers against the straps there (run top-route-10). The abstract's covers also
+# stop at the slice's core, 1.08 um inside its edge, and the router ran fill bits along that margin on M3 and M4,
+# over s1 where nothing of the top may turn (225 units of overflow over s1, run top-route-11). Only a band of
+# 1.2 um along the slice's pin edge keeps its lower layers, so that the top reaches the pins.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set band [expr {round(1.2 * $units)}]
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins [lmap iterm [$inst getITerms] {
+    expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : [[$iterm getBBox] yCenter]}
+  }]
+  set pin_y [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  set low [$box yMin]
+  set high [$box yMax]
+  if {$pin_y < ($low + $high) / 2} {
+    set low [expr {$low + $band}]
+  } else {
+    set high [expr {$high - $band}]
+  }
+  set region [lmap value [list [$box xMin] $low [$box xMax] $high] { expr {$value / double($units)} }]
+  foreach layer {M2 M3 M4 M5} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
   set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
     { expr {$value / double($units)} }] -layer M6 -adjustment 1.0
 }
