@@ -111,11 +111,15 @@ set_output_delay {*}$fabric -max [dict get $budget scan] [get_ports {scan_out[57
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[57]}]
 
 # Flow mode leaves scan_en free, so that the flow also repairs the shift paths. The tester changes scan_en only
-# between shift cycles, so it has a budget of its own: its tree in the top gets the whole core period from the
-# pin, less each slice's setup at its scan_en pin, which reaches 7,346 flops and eight slices across the L.
+# between shift cycles of the 100 MHz shift clock, so its tree, which reaches 7,346 flops and eight slices across
+# the L, has ten core periods to settle. Sign-off's modes hold scan_en by case analysis and time none of its own
+# paths. At one core period its paths led the flow's setup repair by 100 ps and more while the functional paths
+# waited (run top-cts-04).
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 
   # The register file's scan flops take scan_en too. It is static while hclk runs, so only the flow sees this.
   set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
