@@ -642,3 +642,33 @@ The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires
      - 1,728 after five iterations
      -
      - top-route-10.rst
+   * - top-cts-04
+     - 3f1b931fc159
+     - clock balance on top-route-06's global routes, outside make
+     - -362.2 ps
+     - -928,619.1 ps
+     - -64.6 ps
+     - 1,348
+     - not routed
+     - 149 pad buffers added
+     - top-cts-04.rst
+   * - top-route-11
+     - 3f1b931fc159
+     - global routing, fill pins spread over s1 and M6 left to the slices
+     - -389.6 ps
+     - -935,984.6 ps
+     - -90.7 ps
+     - 383
+     - not routed
+     -
+     - top-route-11.rst
+   * - top-route-12
+     - 3f1b931fc159
+     - global routing as top-route-11 at a placement density of 0.45
+     - -427.8 ps
+     -
+     - -235.2 ps
+     - 2,837
+     - not routed
+     -
+     - top-route-12.rst
