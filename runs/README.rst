@@ -648,7 +648,7 @@ The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires
      - -362.2 ps
      - -928,619.1 ps
      - -64.6 ps
-     - 1,348
+     - not read after the balance
      - not routed
      - 149 pad buffers added
      - top-cts-04.rst
