@@ -486,7 +486,10 @@ Clocks, resets and crossings
 
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1. Clock uncertainty is 30 ps
 for setup and 8 ps for hold. The top's clock tree is built to the slices' clock pins with each slice's
-insertion delay taken from its timing view.
+insertion delay taken from its timing view. After global routing it is measured again on the routes' own layers,
+and the early clock gates, leaves and slices are padded up to the arrival that nine in ten of the top's registers
+reach, so that the top's registers land within 30 ps of the slices' registers. The leaves hold at most 20 flops
+within 25 um, for the 60 ps clock slew limit.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the gate wrapper, with their test enable on ``scan_en``. The
 gated groups are a slice's lanes and accumulators while it is idle, the weight path in box mode, the fill staging
@@ -745,7 +748,8 @@ Power
      - Its supply pins on M6
      - 0.5%
    * - Top
-     - M1 and M2 rails, M7 straps over everything joining the slices' M6 pins, M8 and M9 mesh
+     - M1 and M2 rails, M7 straps over everything joining the slices' M6 pins, with a strap of each net within
+       2.5 um of every vertical edge where rows end, M8 and M9 mesh
      - Bumps on a 48 um array over the L
      - 1.9%
 

@@ -45,8 +45,8 @@ TOP_GRT_ITERATIONS := 6
 TOP_M7_ADJUSTMENT := 0.10
 TOP_ROUTE_ITERATIONS := 64
 TOP_ROUTE_THREADS := 14
-# Repair on the global routes, 0 while the top overflows
-TOP_GRT_REPAIR := 0
+# Repair on the global routes after the clock balance; a run whose global route still overflows can turn it off (0)
+TOP_GRT_REPAIR := 1
 TOP_ROUTE_SETTINGS = $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(TOP_M7_ADJUSTMENT) $(TOP_GRT_ITERATIONS) \
 	$(TOP_GRT_REPAIR)
 
@@ -119,16 +119,25 @@ $(TOP_BUILD)/6_1_balance.odb: $(TOP_BUILD)/6_1_balance.stamp
 	@$(RUN) top_clock_balance $(TOP_BUILD)/logs/6_1_balance.log env STAGE_INPUT=$(TOP_BUILD)/6_1_grt.odb \
 	  STAGE_OUTPUT=$@ $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/clock_balance.tcl
 
-top-route-global: $(TOP_BUILD)/6_1_balance.odb
+# Timing repair on the global routes, at SS and FF
+$(TOP_BUILD)/6_1_repair.stamp: $(TOP_BUILD)/6_1_balance.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ROUTE_SETTINGS) $(TOP_REPAIR_SETTINGS)" $< $(TOP_ROUTE_INPUTS) \
+	  flow/top/route_repair.tcl flow/top/route_resources.tcl flow/top/rows.tcl
+
+$(TOP_BUILD)/6_1_repair.odb: $(TOP_BUILD)/6_1_repair.stamp
+	@$(RUN) top_route_repair $(TOP_BUILD)/logs/6_1_repair.log env STAGE_INPUT=$(TOP_BUILD)/6_1_balance.odb \
+	  STAGE_OUTPUT=$@ STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/route_repair.tcl
+
+top-route-global: $(TOP_BUILD)/6_1_repair.odb
 
 # Detailed routing, by the slice flow's script
-$(TOP_BUILD)/6_2_route.stamp: $(TOP_BUILD)/6_1_balance.odb FORCE
+$(TOP_BUILD)/6_2_route.stamp: $(TOP_BUILD)/6_1_repair.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS)" $< \
 	  flow/top/detail_route.tcl \
 	  $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
 
 $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.stamp
-	@$(RUN) top_detail_route $(TOP_BUILD)/logs/6_2_route.log env STAGE_INPUT=$(TOP_BUILD)/6_1_balance.odb STAGE_OUTPUT=$@ \
+	@$(RUN) top_detail_route $(TOP_BUILD)/logs/6_2_route.log env STAGE_INPUT=$(TOP_BUILD)/6_1_repair.odb STAGE_OUTPUT=$@ \
 	  $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/detail_route.tcl
 
 # Hold repair on the extracted routed wires, extracted by the slice flow's script in a session of its own

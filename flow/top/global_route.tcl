@@ -38,37 +38,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on the routed estimate, legalize and route the changed nets again
-# While the top overflows, the incremental routing after repair repeats the rounds against overflow, so repair
-# here is left out (GRT_REPAIR 0): hold was met after the tree, and setup was repaired there.
-if {$::env(GRT_REPAIR)} {
-  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) -verbose
-  # Hold repair stops at its buffer limit (RSZ-0060) while the tree's skew at FF leaves thousands of misses, so
-  # the stage goes on with the buffers placed so far and the misses stay in the reports.
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
-      -verbose} message]} {
-    puts "global_route: hold repair stopped: $message"
-  }
-  lassign [move_stranded_cells nearest] count mean
-  puts [format "global_route: moved %d cells from blocked ground, %.1f um on average" $count $mean]
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-  utl::teeStringBegin
-  check_placement -verbose
-  set placement_log [string trim [utl::teeStringEnd]]
-  if {$placement_log ne ""} {
-    error "global_route: check_placement found illegal cells"
-  }
-}
-
-# Report
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# Report the area
 utl::teeFileBegin $reports/global_route_area.txt
 report_design_area
 utl::teeFileEnd

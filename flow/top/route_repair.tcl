@@ -1,0 +1,59 @@
+# Top timing repair on the global routes
+# After the clock balance, with SS and FF loaded, as the tree stage's repair does. Each repair buffer is moved to
+# the nearest row before legalization, and the changed nets are routed again.
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_dont_use $::env(DONT_USE)
+set reports $::env(STAGE_REPORTS)
+source [file dirname [info script]]/rows.tcl
+
+# Read the constraints and the routes
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/constraints.tcl
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/route_resources.tcl
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on the routed estimate
+# A run that routes with overflow left can turn repair off (GRT_REPAIR 0): the incremental route after repair
+# then repeats the rounds against overflow.
+if {$::env(GRT_REPAIR)} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+  global_route -start_incremental
+  detailed_placement
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) -verbose
+
+  # Hold repair stops at its buffer limit (RSZ-0060) where thousands of endpoints miss, so the stage goes on with
+  # the buffers placed so far and the misses stay in the reports.
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
+      -verbose} message]} {
+    puts "route_repair: hold repair stopped: $message"
+  }
+  lassign [move_stranded_cells nearest] count mean
+  puts [format "route_repair: moved %d cells from blocked ground, %.1f um on average" $count $mean]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  utl::teeStringBegin
+  check_placement -verbose
+  set placement_log [string trim [utl::teeStringEnd]]
+  if {$placement_log ne ""} {
+    error "route_repair: check_placement found illegal cells"
+  }
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+} else {
+  puts "route_repair: repair is off in this run"
+}
+
+# Report
+utl::teeFileBegin $reports/global_route_area.txt
+report_design_area
+utl::teeFileEnd
+
+write_db $::env(STAGE_OUTPUT)
+puts "route_repair: wrote $::env(STAGE_OUTPUT)"
