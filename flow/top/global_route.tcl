@@ -20,11 +20,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: non-default rules taken off $rules nets"
 
-# Read the constraints against the built tree
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/constraints.tcl
-set_propagated_clock [all_clocks]
-
 # Route and report congestion
 # Stop after a bounded number of rounds against overflow: the router left on the placed top was still at its
 # 17th extra round after 48 minutes, and what overflow is left is reported and goes to detailed routing.
@@ -32,7 +27,12 @@ pin_access
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $::env(GRT_ITERATIONS) \
   -allow_congestion -verbose
 
-# Time the routed estimate
+# Read the constraints against the routed estimate
+# The port budgets take their reference pin from the clock arrivals at the time the constraints are read.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/constraints.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -6,11 +6,13 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(STAGE_REPORTS)
 source [file dirname [info script]]/rows.tcl
 
-# Read the constraints and the routes
+# Read the routes, then the constraints
+# The port budgets take their reference pin from the clock arrivals at the time the constraints are read.
+source [file dirname [info script]]/route_resources.tcl
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/constraints.tcl
 set_propagated_clock [all_clocks]
-source [file dirname [info script]]/route_resources.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
