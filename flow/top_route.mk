@@ -33,9 +33,12 @@ TOP_REPAIR_TNS ?= 20
 # Hold buffers may add at most this share of the cells, in percent; and hold repair on the routed wires, which
 # a run with its route cut short may turn off (0)
 TOP_HOLD_BUFFER_PCT := 30
+# Hold buffers that one pass of repair may insert. At one a pass, repair on the routes placed 19 buffers in ten
+# passes of about two and a half minutes each, against 4,226 failing endpoints (top-route-11's routes, balanced).
+TOP_HOLD_REPAIRS_PER_PASS := 20
 TOP_ROUTE_HOLD_REPAIR := 1
 TOP_REPAIR_SETTINGS = $(TOP_REPAIR_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(TOP_REPAIR_TNS) \
-	$(TOP_HOLD_BUFFER_PCT)
+	$(TOP_HOLD_BUFFER_PCT) $(TOP_HOLD_REPAIRS_PER_PASS)
 # Rounds of global routing against overflow, and of detailed routing. The detailed router stops early once it
 # has no violations left; the slice's 64 rounds as the limit (-droute_end_iter counts from 0). The route is one
 # pass: a second call of the router on a routed database keeps its wires and repairs none of its violations
@@ -61,7 +64,7 @@ TOP_ROUTE_ENV = $(TOP_ENV) STAGE_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_BUILD)/repor
 	SS_LIBS="$(SS_LIBS) $(TOP_SLICE_SLOW_LIB)" TT_LIBS="$(TT_LIBS) $(TOP_SLICE_TYPICAL_LIB)" \
 	FF_LIBS="$(FF_LIBS) $(TOP_SLICE_FAST_LIB)" SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_PORT=clk SLICE_CLOCK_PIN=clk \
-	CLOCK_GATES=$(TOP_CLOCK_GATES) CTS_BUFFER_DISTANCE=$(TOP_CTS_BUFFER_DISTANCE) TOP_CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) TOP_CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) CLOCK_REPEATER_UM=$(TOP_CLOCK_REPEATER_UM) CLOCK_PAD_BUFFER=$(TOP_CLOCK_PAD_BUFFER) REPAIR_TNS_PCT=$(TOP_REPAIR_TNS) HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
+	CLOCK_GATES=$(TOP_CLOCK_GATES) CTS_BUFFER_DISTANCE=$(TOP_CTS_BUFFER_DISTANCE) TOP_CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) TOP_CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) CLOCK_REPEATER_UM=$(TOP_CLOCK_REPEATER_UM) CLOCK_PAD_BUFFER=$(TOP_CLOCK_PAD_BUFFER) REPAIR_TNS_PCT=$(TOP_REPAIR_TNS) HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) HOLD_REPAIRS_PER_PASS=$(TOP_HOLD_REPAIRS_PER_PASS) \
 	GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) TOP_M7_ADJUSTMENT=$(TOP_M7_ADJUSTMENT) GRT_REPAIR=$(TOP_GRT_REPAIR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	DESIGN=steppe_tfu
 TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_SLICE_VIEW_LIBS) flow/scripts/constraints.tcl $(TCL_INPUTS)

@@ -68,6 +68,7 @@ global_route -start_incremental
 # Hold repair stops at its buffer limit (RSZ-0060) while the tree's skew at FF leaves thousands of misses, so
 # the stage goes on with the buffers placed so far and the misses stay in the reports.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
+    -max_repairs_per_pass $::env(HOLD_REPAIRS_PER_PASS) \
     -verbose} message]} {
   puts "route_hold: hold repair stopped: $message"
 }
