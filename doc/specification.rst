@@ -688,9 +688,9 @@ the memories fill 52.9% of the core. After repair_design the placed design fills
 The L grows with the slice. The first outline, about 650 x 540 um, was derived from 112 um slices, and run
 top-ir-01 placed it at 649.944 x 539.920 um around a 112 um stand-in for the slice. The long leg holds s0, four
 channels and slices, and the 42 um normalizer region, so with the 118 um slice it becomes about
-118 + 4 x (12 + 118) + 42 = 680 um long. The short leg, the notch for the texture L1 and the die area grow in
-the same way and are taken from the next floorplan of the top. The die area is set at RTL freeze from the
-measured cell area at 53%.
+118 + 4 x (12 + 118) + 42 = 680 um long. Routed, that slice filled 57.5%, and the outline is now sized for the
+routed content, as section Area and outline derives: a slice of 123.606 x 123.660 um and an L of
+684.018 x 586.440 um.
 
 Routing and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1024,16 +1024,13 @@ register that fed all four channels' alignment shifters started the worst setup 
 Area and outline
 ----------------
 
-The routed slice of run signoff-02 has 4,157 um2 of cells (no fillers or taps), 53 um2 of taps and 3,591 um2 of
-memories, 7,801 um2 in all, which fill 57.5% of its 13,567 um2 core. Clock tree, repair and hold buffers took it
-from the 52.9% of the floorplan to that figure. At the specification's 53% the same content needs a core of
-7,801 / 0.53 = 14,719 um2, a square of 121.3 um, and with the 1.08 um margin on each side a slice of about
-123.5 um square, 5 um more each way than today's 118.476 x 118.800 um.
+The routed slice of run signoff-02 had 4,157 um2 of cells (no fillers or taps), 53 um2 of taps and 3,591 um2 of
+memories, 7,801 um2 in all, which filled 57.5% of its 13,567 um2 core. The tree, repair, hold buffers and taps
+had grown the cells from the 3,575 um2 that the floorplan counted (the synthesized cells and the port buffers)
+to 4,210 um2, 1.18 times as much. The floorplan therefore sizes the core for 1.18 times its cells plus the
+memories at 53%: (1.18 x 3,575 + 3,591) / 0.53 = 14,736 um2, a core of 121.446 x 121.500 um and a die of
+123.606 x 123.660 um (15,285 um2) with the 1.08 um margin. The routed slice of run signoff-05 fills 52.5% of it.
 
-The top's own cells after its tree and repair (run top-route-06) take 8,000 um2 in 59,266 cells, 1,069 hold
-buffers among them, in an L of 678.888 x 567.000 um (151,759 um2). With 123.5 um slices the long leg grows by
-five slice widths to about 704 um and the short leg by four slice heights to about 586 um, an L of about
-163,000 um2. The top's rows hold its cells easily (the spine's at 31%), but the L routes only globally so far,
-with 1,348 units of overflow at the fill pins (run top-route-06), so the die-area target waits until it routes
-in detail.
+The top's L is 684.018 x 586.440 um, a bounding box of 401,131 um2. The long leg's slices stay 129.6 um apart,
+twelve steps of the M7 straps, so its channels are 5.994 um wide. The short leg's channels are 11.880 um.
 
