@@ -33,8 +33,9 @@ TOP_REPAIR_TNS ?= 20
 # Hold buffers may add at most this share of the cells, in percent; and hold repair on the routed wires, which
 # a run with its route cut short may turn off (0)
 TOP_HOLD_BUFFER_PCT := 30
-# Hold buffers that one pass of repair may insert. At one a pass, repair on the routes placed 19 buffers in ten
-# passes of about two and a half minutes each, against 4,226 failing endpoints (top-route-11's routes, balanced).
+# Hold buffers that one pass of repair may insert. On top-route-11's balanced global routes, against 4,226 failing
+# endpoints, repair placed 19 buffers in its first ten passes at one a pass and 23 at twenty a pass, about 30 s
+# a pass, so hold repair on routes stays slow either way.
 TOP_HOLD_REPAIRS_PER_PASS := 20
 TOP_ROUTE_HOLD_REPAIR := 1
 TOP_REPAIR_SETTINGS = $(TOP_REPAIR_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(TOP_REPAIR_TNS) \

@@ -1,6 +1,6 @@
 # Top timing repair on the global routes
-# After the clock balance, with SS and FF loaded, as the tree stage's repair does. Each repair buffer is moved to
-# the nearest row before legalization, and the changed nets are routed again.
+# Setup and electrical repair after the clock balance, with SS and FF loaded. Each repair buffer is moved to the
+# nearest row before legalization, and the changed nets are routed again.
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_dont_use $::env(DONT_USE)
 set reports $::env(STAGE_REPORTS)
@@ -28,13 +28,9 @@ if {$::env(GRT_REPAIR)} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) -verbose
 
-  # Hold repair stops at its buffer limit (RSZ-0060) where thousands of endpoints miss, so the stage goes on with
-  # the buffers placed so far and the misses stay in the reports.
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
-      -max_repairs_per_pass $::env(HOLD_REPAIRS_PER_PASS) \
-      -verbose} message]} {
-    puts "route_repair: hold repair stopped: $message"
-  }
+  # Hold is left to the tree stage's repair and to the routed wires. Here every pass of hold repair routes its
+  # changed nets again, about 30 s a pass at 58,000 cells, and a pass mended one or two of the 4,226 failing
+  # endpoints (top-route-11's routes after the clock balance).
   lassign [move_stranded_cells nearest] count mean
   puts [format "route_repair: moved %d cells from blocked ground, %.1f um on average" $count $mean]
   detailed_placement
