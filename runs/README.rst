@@ -251,6 +251,16 @@ the basis of the later rows. DRC counts the detailed router's violations.
      - 0
      - mutants as signoff-03
      - signoff-04.rst
+   * - signoff-05
+     - 7eb3f5ded3e0
+     - slice outline sized for its routed content, rebuilt from synthesis, SIGNOFF PASS
+     - +22.0 ps
+     - 0.0 ps
+     - +6.8 ps (FF)
+     - 0
+     - 0
+     - die 123.606 x 123.660 um, 52.5% utilization
+     - signoff-05.rst
    * - route-07
      - 7eb3f5ded3e0
      - routed, filled, GDS
