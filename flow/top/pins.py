@@ -136,8 +136,18 @@ def spread(names, side, low, high, layer):
     edge = {"bottom": die.yMin(), "top": die.yMax(), "floor": long_top}[side]
     side = {"floor": "top"}.get(side, side)
     margin = microns(0.5)
+    gap = microns(CLEARANCE)
+    half = tech.findLayer(layer).getWidth() // 2
+
+    # Keep each pin clear of the straps across the whole die, since its bit runs down that track
+    # The M7 straps stop 1.5 um short of the notch edge, and pins set above their ends had nowhere to drop but
+    # sideways over s1 (76 fill nets overflowed, run top-route-13).
+    straps = [(box.xMin(), box.xMax()) for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
+              for wire in net.getSWires() for box in wire.getWires()
+              if not box.isVia() and box.getTechLayer().getName() == layer]
     free = [position for position in tracks(layer) if low + margin <= position <= high - margin
-            and clear(shape(side, edge, position, layer), layer)]
+            and clear(shape(side, edge, position, layer), layer)
+            and not any(x0 - gap < position + half and position - half < x1 + gap for x0, x1 in straps)]
     if len(free) < len(names):
         sys.exit(f"pins: {len(names)} pins on {layer} need as many free tracks between {low / units} and "
                  f"{high / units} um, and {len(free)} are free")
