@@ -55,6 +55,27 @@ proc legalize {} {
 }
 legalize
 
+# Move each leaf buffer to the middle of its flops
+# The builder left leaves of the short leg's gated groups at the die's left edge, 85 um from their 20 flops,
+# which they then drove at 250 ps of slew at SS (run top-route-13). Each leaf goes to the nearest row point to
+# the mean of its sinks, and legalization follows.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getBBox] : [continue]} }]
+  if {![llength $sinks]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap box $sinks { $box xCenter }]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap box $sinks { $box yCenter }]] / [llength $sinks]}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) < 10 * $units} continue
+  lassign [nearest_row_point $x $y [[$inst getMaster] getWidth]] new_x new_y
+  $inst setLocation $new_x $new_y
+  incr moved_leaves
+}
+puts "clock_tree: $moved_leaves leaf buffers moved to the middle of their flops"
+legalize
+
 # Check the clock gates
 # The tree builder clones a gate whose flops lie far apart. A clone shares its gate's enable and test enable,
 # so it adds no function.
