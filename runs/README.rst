@@ -682,3 +682,23 @@ The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires
      - not routed
      -
      - top-route-12.rst
+   * - top-route-13
+     - fc8fe8f838ae
+     - the top on the 123.6 um slice from synthesis through global routing, clock balance and repair
+     - -293.6 ps
+     - -10,108.2 ps
+     - -123.6 ps
+     - 658
+     - detailed route stopped in its second iteration
+     - 44,510 cells at synthesis
+     - top-route-13.rst
+   * - top-route-14
+     - fc8fe8f838ae
+     - top-route-13 from its pins, fill pins clear of the straps, leaves moved to their flops
+     - -310.1 ps
+     -
+     - -112.3 ps
+     - 530
+     - not routed yet
+     -
+     - top-route-14.rst
