@@ -689,16 +689,16 @@ The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires
      - -10,108.2 ps
      - -123.6 ps
      - 658
-     - detailed route stopped in its second iteration
+     - 39,431 after the first iteration, then stopped
      - 44,510 cells at synthesis
      - top-route-13.rst
    * - top-route-14
      - fc8fe8f838ae
      - top-route-13 from its pins, fill pins clear of the straps, leaves moved to their flops
-     - -310.1 ps
-     -
-     - -112.3 ps
+     - -348.8 ps
+     - -8,807.0 ps
+     - -73.8 ps
      - 530
-     - not routed yet
+     - detailed route running
      -
      - top-route-14.rst

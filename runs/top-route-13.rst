@@ -86,3 +86,10 @@ setup TNS -10,108 ps. The worst setup path ends at u_bist_ctrl.fail_relayed[4]_r
 result. Hold was not repaired on the routes (each pass of repair_timing -hold there took about 30 s for one or
 two of 4,226 endpoints on top-route-11's routes), and TOP_ROUTE_HOLD_REPAIR=0 leaves it unrepaired after
 detailed routing too.
+
+Detailed routing
+----------------
+
+The detailed route started on fourteen threads and left 39,431 violations after its first iteration (30,852 in
+top-route-07 on the old slice). It was stopped 40% into its second iteration (28,070 so far) in favour of
+top-route-14, whose clock and pins are better and whose flow is the one that main now holds.

@@ -53,3 +53,8 @@ the channels beside s1, where M3 and M5 are free. Near the channels the router t
 horizontal edge over s1 to reach them. Part of that row is the slice's top margin, which its abstract leaves
 free and the top's global routing blocks with the rest of the slice. Why M7 below the pins near the ends
 loses against the channels is not yet known.
+
+Timing on the global routes, after the balance and the repair on them, SS and FF loaded: setup -348.8 ps
+(u_bist_ctrl.fail_relayed[4]_reg, as in top-route-13), TNS -8,807 ps, hold -73.8 ps (-123.6 ps in
+top-route-13). The detailed route followed with ``make top-route top-final top-views TOP_ROUTE_HOLD_REPAIR=0``
+on fourteen threads.
