@@ -298,6 +298,8 @@ placement estimates at SS (hold at SS and FF together), in the flow mode unless 
 mode. The top-route-04 rows ran on the slice's placement-stage views and give no timing. The top-route-09 row
 is the flow's report of the final database on extracted wires (SS for setup, the worse of SS and FF for hold).
 The top-signoff-02 row gives sign-off's functional-mode slack on extracted wires (setup at SS, hold at FF).
+From top-cts-04 on, the timing columns are the flow mode's on the global routes; from top-route-13 on, after
+the clock balance and the repair on those routes, with SS and FF loaded.
 
 .. list-table::
    :header-rows: 1
