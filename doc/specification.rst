@@ -489,7 +489,7 @@ for setup and 8 ps for hold. The top's clock tree is built to the slices' clock 
 insertion delay taken from its timing view. After global routing it is measured again on the routes' own layers,
 and the early clock gates, leaves and slices are padded up to the arrival that nine in ten of the top's registers
 reach, so that the top's registers land within 30 ps of the slices' registers. The leaves hold at most 20 flops
-within 25 um, for the 60 ps clock slew limit.
+within 25 um, and each leaf buffer stands in the middle of its flops, for the 60 ps clock slew limit.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the gate wrapper, with their test enable on ``scan_en``. The
 gated groups are a slice's lanes and accumulators while it is idle, the weight path in box mode, the fill staging
