@@ -58,3 +58,10 @@ Timing on the global routes, after the balance and the repair on them, SS and FF
 (u_bist_ctrl.fail_relayed[4]_reg, as in top-route-13), TNS -8,807 ps, hold -73.8 ps (-123.6 ps in
 top-route-13). The detailed route followed with ``make top-route top-final top-views TOP_ROUTE_HOLD_REPAIR=0``
 on fourteen threads.
+
+In sign-off's functional mode at SS alone on the same routes (a timing session of its own, not part of the
+flow), the worst setup path is a single outlier: slice 4's ``bist_fail`` reaches the relay register
+``u_bist_ctrl.fail_relayed[4]_reg`` through ten buffers across the L (-349.2 ps). The relay register, the only
+stage for that slice, was placed beside its loads at the BIST controller rather than beside slice 4. Behind it
+come -65.3 ps at a dispatch clock gate's enable, -35.6 ps in the normalizer's product and -33.7 ps at the
+result buffer's output data. Hold at SS is -43.5 ps.
