@@ -57,7 +57,30 @@ loses against the channels is not yet known.
 Timing on the global routes, after the balance and the repair on them, SS and FF loaded: setup -348.8 ps
 (u_bist_ctrl.fail_relayed[4]_reg, as in top-route-13), TNS -8,807 ps, hold -73.8 ps (-123.6 ps in
 top-route-13). The detailed route followed with ``make top-route top-final top-views TOP_ROUTE_HOLD_REPAIR=0``
-on fourteen threads.
+on fourteen threads, beside a CI run for its first hour. Its counts by iteration, as far as this record goes:
+
+.. code-block:: text
+
+   iteration  violations
+   0          38,665
+   1           7,640
+   2           6,730
+   3           1,728
+   4           1,266
+   5           1,196
+
+   after iteration 5:
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      6      0      7      0      1      0    228      0
+   EOL                  0      0      2      0      2      0     26      0      1      0      0
+   Metal Spacing        5      0     14      0     43      0     53      0    178      0     13
+   Short               21      3    120      0      3      0     21      0    420      1     10
+   eolKeepOut           3      0      6      0      4      0      1      0      3      0      0
+
+The first iteration took about an hour, the later ones 7 to 25 minutes. M6 and V6 still hold about 830 of the
+1,196, as in top-route-10 before M6 over the slices lost its global-routing capacity, so that change did not
+reach them; where they lie is written only at the router's end, which this record does not reach. The run was
+still going when this record was written.
 
 In sign-off's functional mode at SS alone on the same routes (a timing session of its own, not part of the
 flow), the worst setup path is a single outlier: slice 4's ``bist_fail`` reaches the relay register
