@@ -77,7 +77,7 @@ on fourteen threads, beside a CI run for its first hour. Its counts by iteration
    Short               21      3    120      0      3      0     21      0    420      1     10
    eolKeepOut           3      0      6      0      4      0      1      0      3      0      0
 
-The first iteration took about an hour, the later ones 7 to 25 minutes. M6 and V6 still hold about 830 of the
+The first two iterations took 38 minutes each, the next 17 and 14, and the sixth 7. M6 and V6 still hold about 830 of the
 1,196, as in top-route-10 before M6 over the slices lost its global-routing capacity, so that change did not
 reach them; where they lie is written only at the router's end, which this record does not reach. The run was
 still going when this record was written.
