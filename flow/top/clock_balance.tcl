@@ -26,21 +26,6 @@ report_worst_slack -min
 set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set slice_latency [slice_latency $::env(SLICE_SLOW_LIB)]
 
-# Report the spread of the registers and slices about the slices' mean
-proc report_balance {label} {
-  global slice_latency
-  set groups [group_registers]
-  set times [concat {*}[dict values $groups]]
-  set slice_times [dict values [slice_arrivals]]
-  set slice_mean [expr {[tcl::mathop::+ {*}$slice_times] / [llength $slice_times] + $slice_latency}]
-  set outside [llength [lmap time $times { expr {abs($time - $slice_mean) > 30.0 ? 1 : [continue]} }]]
-  puts [format "clock_balance: %s: slices' registers at %.1f ps (pins %.1f to %.1f), top registers %.1f to\
-    %.1f ps, %d of %d more than 30 ps from the slices' mean" $label $slice_mean \
-    [tcl::mathfunc::min {*}$slice_times] [tcl::mathfunc::max {*}$slice_times] [tcl::mathfunc::min {*}$times] \
-    [tcl::mathfunc::max {*}$times] $outside [llength $times]]
-  return [list $groups $slice_mean]
-}
-
 # Legalize the moved and added cells
 proc legalize {} {
   lassign [move_stranded_cells nearest] count mean
@@ -57,7 +42,7 @@ set line_master [$db findMaster $::env(CLOCK_LINE_BUFFER)]
 set lines [region_lines]
 detailed_placement
 foreach round {1 2 3 4} {
-  report_balance "hang round $round"
+  report_balance clock_balance "hang round $round"
   global_route -start_incremental
   lassign [hang_by_arrival $lines] target moved lines
   legalize
@@ -74,7 +59,7 @@ set placement_log [string trim [utl::teeStringEnd]]
 if {$placement_log ne ""} {
   error "clock_balance: check_placement found illegal cells"
 }
-lassign [report_balance "balanced"] groups slice_mean
+lassign [report_balance clock_balance "balanced"] groups slice_mean
 
 # Count the register clock pins over the specification's 60 ps of clock slew, here at SS
 set slews [lmap pin [all_registers -clock $::env(CLOCK_PORT) -edge_triggered -clock_pins] {

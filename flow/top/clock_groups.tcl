@@ -272,3 +272,18 @@ proc trim_lines {lines} {
   }
   return $removed
 }
+
+# Report the spread of the registers and slices about the slices' mean
+proc report_balance {stage label} {
+  global slice_latency
+  set groups [group_registers]
+  set times [concat {*}[dict values $groups]]
+  set slice_times [dict values [slice_arrivals]]
+  set slice_mean [expr {[tcl::mathop::+ {*}$slice_times] / [llength $slice_times] + $slice_latency}]
+  set outside [llength [lmap time $times { expr {abs($time - $slice_mean) > 30.0 ? 1 : [continue]} }]]
+  puts [format "%s: %s: slices' registers at %.1f ps (pins %.1f to %.1f), top registers %.1f to\
+    %.1f ps, %d of %d more than 30 ps from the slices' mean" $stage $label $slice_mean \
+    [tcl::mathfunc::min {*}$slice_times] [tcl::mathfunc::max {*}$slice_times] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times] $outside [llength $times]]
+  return [list $groups $slice_mean]
+}
