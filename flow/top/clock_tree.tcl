@@ -239,7 +239,10 @@ foreach arm [list $right $left $up] stage [list $spine_stage $spine_stage $colum
 puts "clock_tree: trunk with [llength $regions] nodes and $repeaters repeaters"
 
 # Give the trunk a non-default rule
-# Double width and spacing on every clock layer, for its long wires on M6 and M7.
+# Double spacing on every clock layer, at the layer's own width. The kit's width tables allow no wire of twice the
+# minimum width (M4 and M5: 24 or 120 nm; M6 and M7: 32 or 160 nm), and its KLayout deck bars every even multiple
+# of the minimum (M4.W.3 to M7.W.3): at double width the router left 24 Rect Only markers where the trunk's M5 met
+# its vias, and no other violation (run top-route-18).
 set rule_layers {}
 foreach layer [split $::env(CLOCK_LAYERS) -] {
   lappend rule_layers [$tech findLayer $layer]
@@ -252,7 +255,7 @@ foreach layer [$tech getLayers] {
   set low [[lindex $rule_layers 0] getRoutingLevel]
   set high [[lindex $rule_layers 1] getRoutingLevel]
   if {$level < $low || $level > $high} continue
-  lappend rule_widths [$layer getName] [expr {2.0 * [$layer getWidth] / $units}]
+  lappend rule_widths [$layer getName] [expr {double([$layer getWidth]) / $units}]
   lappend rule_spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $units}]
 }
 create_ndr -name clock_trunk -width $rule_widths -spacing $rule_spacings
@@ -318,15 +321,26 @@ dict for {index sinks} $region_sinks {
 # (CTS-0056).
 set gate_nets [lmap iterm $gates { [[[$iterm getInst] findITerm GCLK] getNet] getName }]
 
-# Add the other clocks' port nets
+# Add the other clocks' port nets, each behind a root buffer at its port
 # Left out of the list, hclk got no tree at all: the register file's flops hung on the port's net with up to
-# 1,035 ps of wire between them, and hold at SS failed by 600 ps (run top-cts-05).
+# 1,035 ps of wire between them, and hold at SS failed by 600 ps (run top-cts-05). Given the port's net, the
+# builder set its root buffer at the middle of the sinks, 157 um from the pin, so that the port drove 44 fF and
+# the root buffer's input had 435 ps of slew on extracted wires against the specification's 60 ps (run
+# top-route-18). Each port now drives one buffer beside its pin, and the builder starts from that buffer's net.
 set other_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    set net [[$block findBTerm [get_full_name $source]] getNet]
+    set bterm [$block findBTerm [get_full_name $source]]
+    set net [$bterm getNet]
     if {$net ne $clock_net && $net ne "NULL"} {
-      lappend other_nets [$net getName]
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      lassign [$bterm getFirstPinLocation] found pin_x pin_y
+      set root_net [clock_buffer $trunk_master [$bterm getName]_root $net $pin_x $pin_y]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      lappend other_nets [$root_net getName]
     }
   }
 }
