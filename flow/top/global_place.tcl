@@ -150,6 +150,55 @@ foreach inst $handshake {
 }
 puts "global_place: set the result port's [llength $handshake] handshake registers beside it"
 
+# Hold the request port's buffers beside its pins
+# The request pins stand on the notch's inner edge at the mouth of the s0/s5 channel. Left to the placer,
+# req_valid's input buffer went to the hub, 133 um from its pin, so that the port drove 37 fF (152 ps at SS on
+# extracted wires) on its way to the dispatch buffer's clock gates (-92.0 ps, run top-route-18). Each request
+# port's buffer is held in the channel's rows beside its pin while the placer runs.
+set request_buffers {}
+set request_taken {}
+foreach bterm [lsort -command {apply {{a b} {expr {[[$a getBBox] yCenter] - [[$b getBBox] yCenter]}}}} \
+    [lmap bterm [$block getBTerms] { expr {[string match req_* [$bterm getName]] ? $bterm : [continue]} }]] {
+  set buffer ""
+  if {[$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    # A reserved bit that nothing reads has no buffer
+    if {![llength [[$bterm getNet] getITerms]]} continue
+    error "global_place: request port [$bterm getName] has no port buffer"
+  }
+  set width [[$buffer getMaster] getWidth]
+  set box [$bterm getBBox]
+  lassign [nearest_row_point [$box xCenter] [$box yCenter] $width] column row_y
+  for {set step 0} {$step < 200} {incr step} {
+    set left [expr {$column - $step * $width}]
+    if {![in_row $left $row_y $width]} continue
+    set free 1
+    foreach interval [expr {[dict exists $request_taken $row_y] ? [dict get $request_taken $row_y] : {}}] {
+      if {$left < [lindex $interval 1] && $left + $width > [lindex $interval 0]} { set free 0; break }
+    }
+    if {$free} break
+  }
+  dict lappend request_taken $row_y [list $left [expr {$left + $width}]]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $row_y} {
+      $buffer setOrient [$row getOrient]
+      break
+    }
+  }
+  $buffer setLocation $left $row_y
+  $buffer setPlacementStatus FIRM
+  lappend request_buffers $buffer
+}
+if {![llength $request_buffers]} {
+  error "global_place: found no request port buffer"
+}
+puts "global_place: set the request port's [llength $request_buffers] buffers beside its pins"
+
 # Hold each slice's spine stage beside the slice
 # A slice port has half the period outside the slice, so the top's register at each end of it must stand beside
 # the slice's pins (specification, "Slice port budgets"). The spine's per-slice flags and the relays that return
@@ -158,9 +207,17 @@ puts "global_place: set the result port's [llength $handshake] handshake registe
 # whose output reaches the pins of one slice alone, or whose data comes from the pins of one slice alone, is held
 # beside those pins while the placer runs. Buffers and inverters are looked through, and a gate on the way only
 # counts its inputs from nets of a few loads, so that the synchronous reset's tree does not count as a source.
-# Only the long leg's slices are served, whose pins face the spine. Held beside the short leg's slices as well,
-# the registers spread the clock's sinks over the whole L: the tree's groups came out at 798 to 1,656 ps against
-# 618 to 870 ps, with 879 pad buffers (run top-route-15), and the short leg's ports had met without them.
+# The long leg's slices, whose pins face the spine, are served, and s7, whose pins face the top edge of the short
+# leg 546 um from the spine. Under the stock tree the short leg's slices were left out, since registers held there
+# spread that tree's groups over the whole L (798 to 1,656 ps against 618 to 870 ps, with 879 pad buffers, run
+# top-route-15); the designed trunk has a line in each region of the short leg. On extracted wires s7's done flag,
+# with its relay at the hub, crossed the short leg within the slice port's share (-111.1 ps, run top-route-18),
+# while s5's and s6's ports met. s7's registers are held halfway between its pins and the spine, in the s5/s6
+# channel: beside its pins, the relays' other side had to cross the 560 um of the short leg to the hub within one
+# cycle, with buffers only in the channels (credit return -233.0 ps, done relay -183.2 ps on the placement's
+# estimate, run top-route-19). s5's and s6's registers, held halfway as well, stood in the s0/s5 channel's
+# lowest rows, where the global router's incremental update during repair then left an edge's usage below zero
+# (GRT-0228, run top-route-19).
 proc is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
@@ -237,12 +294,22 @@ proc slice_sources {net gates slices_var others_var} {
     slice_sources $source $gates slices others
   }
 }
-set long_leg {}
+set slice_names {}
+set short_leg {}
+set served {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [tcl::mathfunc::min {*}$slice_bottom]} {
-    lappend long_leg [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_names [$inst getName]
+    if {[[$inst getBBox] yMin] > [tcl::mathfunc::min {*}$slice_bottom]} {
+      lappend short_leg [$inst getName]
+    }
+    if {[[$inst getBBox] yMin] == [tcl::mathfunc::min {*}$slice_bottom] || \
+        [[$inst getBBox] yMin] == [tcl::mathfunc::max {*}$slice_bottom]} {
+      lappend served [$inst getName]
+    }
   }
 }
+set spine_middle [expr {$spine_top / 2}]
 set stages {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![is_register $inst]} continue
@@ -261,15 +328,19 @@ foreach inst [$block getInsts] {
       slice_sources [$data getNet] 1 slices others
     }
   }
-  if {[dict size $slices] == 1 && !$others && [lindex [dict keys $slices] 0] in $long_leg} {
-    lappend stages [list $inst [dict keys $slices] {*}[lrange [lindex [dict values $slices] 0] 1 2]]
+  if {[dict size $slices] == 1 && !$others && [lindex [dict keys $slices] 0] in $served} {
+    lassign [lrange [lindex [dict values $slices] 0] 1 2] x y
+    if {[lindex [dict keys $slices] 0] in $short_leg} {
+      set y [expr {($y + $spine_middle) / 2}]
+    }
+    lappend stages [list $inst [dict keys $slices] $x $y]
   }
 }
-if {[llength $stages] < [llength $long_leg]} {
+if {[llength $stages] < [llength $served]} {
   error "global_place: found only [llength $stages] registers that face a single slice"
 }
 
-# Set each beside its pins, side by side where they meet
+# Set each at its point, side by side where they meet
 set taken {}
 foreach stage $stages {
   lassign $stage inst slice x y
@@ -310,6 +381,9 @@ foreach pin $pins {
   }
 }
 foreach inst $handshake {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $request_buffers {
   $inst setPlacementStatus PLACED
 }
 foreach stage $stages {
