@@ -1,10 +1,12 @@
 # Hold delay chains ahead of failing endpoints
 
 # Collect every endpoint that misses hold by less than the margin, with its hold slack in ps
-# The path ends go stale at the next timing query, so only pins and slacks are kept.
+# The path ends go stale at the next timing query, so only pins and slacks are kept. The slack limit is in the
+# session's unit, ps: given in seconds, it took only the endpoints below zero, and repair_timing then served the
+# 1,027 between zero and the margin one pass at a time for over an hour (run top-route-18).
 proc hold_failures {margin_ps} {
   set failures {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin_ps * 1e-12}] \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps \
       -group_path_count 1000000 -endpoint_path_count 1] {
     lappend failures [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
   }
