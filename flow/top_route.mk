@@ -150,7 +150,16 @@ $(TOP_BUILD)/6_1_repair.odb: $(TOP_BUILD)/6_1_repair.stamp
 	@$(RUN) top_route_repair $(TOP_BUILD)/logs/6_1_repair.log env STAGE_INPUT=$(TOP_BUILD)/6_1_balance.odb \
 	  STAGE_OUTPUT=$@ STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/top/route_repair.tcl
 
-top-route-global: $(TOP_BUILD)/6_1_repair.odb
+top-route-global: $(TOP_BUILD)/6_1_repair.odb $(TOP_BUILD)/reports/congestion_map.png
+
+# Congestion picture of the global routes that the detailed route starts from
+$(TOP_BUILD)/reports/congestion_map.png: $(TOP_BUILD)/6_1_repair.odb flow/top/congestion_map.py \
+    flow/top/congestion_picture.py flow/top/ir_map.py | $(TOP_BUILD)/reports
+	@$(RUN) top_congestion_map $(TOP_BUILD)/logs/6_1_congestion_map.log $(OPENDB_PYTHON) flow/top/congestion_map.py \
+	  $< $(TOP_BUILD)/reports/congestion_map.csv $(TOP_BUILD)/reports/congestion_outline.txt
+	@$(RUN) top_congestion_picture $(TOP_BUILD)/logs/6_1_congestion_picture.log $(PYTHON_EXE) \
+	  flow/top/congestion_picture.py $(TOP_BUILD)/reports/congestion_map.csv \
+	  $(TOP_BUILD)/reports/congestion_outline.txt $@
 
 # Detailed routing, by the slice flow's script
 $(TOP_BUILD)/6_2_route.stamp: $(TOP_BUILD)/6_1_repair.odb FORCE
