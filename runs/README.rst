@@ -776,3 +776,15 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - not routed
      - 54,132 cells
      - top-cts-05.rst
+   * - top-route-19
+     - fc8fe8f838ae
+     - routed clean and extracted: trunk at double spacing, hclk rooted at its port, request buffers and s7's
+       stages held, clock balanced again on the extracted wires, hold stage; figures on the extracted wires,
+       each corner alone (hold at SS, +1.5 ps at FF)
+     - -105.2 ps
+     - -3,183.9 ps
+     - +15.0 ps
+     - 4
+     - 0
+     - 56,646 cells
+     - top-route-19.rst

@@ -137,3 +137,18 @@ With the margin read in ps (commit cb2b136) the chains served every endpoint bel
 round, where top-route-18's took only those below zero and left 1,027 to repair_timing. Setup repair on the
 routed database stops where the incremental global route cannot join a net that a rebuffering changed; the same
 net stopped it on top-route-18's route. The passes before it took setup from -120.7 to -69.3 ps.
+
+Final database
+--------------
+
+Fill, the final reports on the extracted wires (each corner in a session of its own, the flow mode) and the GDS:
+
+.. code-block:: text
+
+   final (SS):  setup -105.2 ps, TNS -3,183.9 ps, 225 endpoints; hold +15.0 ps
+   final (FF):  setup +35.4 ps; hold +1.5 ps
+   vt_share: 56,646 cells, LVT 17,294, RVT 33,330, SLVT 6,022 (10.6%), 8 others (memories): PASS
+   design area 130,393 um2
+
+The layout picture is ``top-route-19.png``. The top's whole sign-off run on this database was started by
+``make signoff-top`` with eight threads.
