@@ -32,8 +32,11 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # The flow holds test_mode low, since it only forces the reset synchronizers' outputs high.
-  set_case_analysis 0 [get_ports test_mode]
+  # The flow leaves test_mode free and untimed: it has no input delay, so no path starts at it, and its net is
+  # repaired for slew and load like any other. Held low here by case analysis, the net from its input buffer to
+  # the five reset gates across the L kept 570 um of unbuffered wire, and sign-off's modes, which hold it as
+  # well, measured 2.74 ns of slew at its far load at SS, with 434 pins over the limit behind it in the reset
+  # tree (top-route-19's sign-off run).
 }
 
 # On-chip variation
