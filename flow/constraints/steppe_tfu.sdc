@@ -154,9 +154,9 @@ set into_core [get_pins {u_hold_cdc.u_request_sync.first_stage_reg/D u_weight_cd
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to $into_core
 set_false_path -hold -from [get_clocks hclk] -to $into_core
 
+set weight_word [get_cells u_weight_cdc.held_*_reg]
 # The weight word is held in hclk registers until its acknowledge returns, and the core takes it only once the
 # synchronized request is seen, two core edges after the word settled. The bound keeps its bits inside that.
-set weight_word [get_cells u_weight_cdc.held_*_reg]
 set_max_delay 943 -ignore_clock_latency -from $weight_word -to [get_clocks clk]
 set_false_path -hold -from $weight_word -to [get_clocks clk]
 
@@ -169,8 +169,8 @@ set into_fabric [get_pins {u_hold_cdc.u_ack_sync.first_stage_reg/D u_weight_cdc.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $into_fabric
 set_false_path -hold -from [get_clocks clk] -to $into_fabric
 
+set fail_word [get_cells u_bist_ctrl.held_fail*_reg]
 # The BIST fail word is held in clk registers from the end of the test, and the register file takes it only
 # with the synchronized acknowledge, two hclk edges later.
-set fail_word [get_cells u_bist_ctrl.held_fail*_reg]
 set_max_delay 943 -ignore_clock_latency -from $fail_word -to [get_clocks hclk]
 set_false_path -hold -from $fail_word -to [get_clocks hclk]
