@@ -788,3 +788,14 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - 0
      - 56,646 cells
      - top-route-19.rst
+   * - top-signoff-03
+     - fc8fe8f838ae
+     - whole sign-off run on top-route-19's GDS; functional-mode slack on extracted wires (setup at SS, hold at
+       the worst corner)
+     - -105.2 ps
+     - -3,184 ps
+     - passes
+     - 4
+     - 0 router; DRC see the record
+     - 56,646 cells
+     - top-signoff-03.rst
