@@ -24,13 +24,21 @@ constraints did not change. Groups as they reported:
    FAIL  exceptions   1 of 3 items passed, 1002 s
    OPEN  ir           1 of 2 items passed, 1240 s
    FAIL  routing      6 of 7 items passed, 1546 s    (only: nothing fails under the pending row: remove it)
-   N/A   rebuilt, frozen, antenna
+   FAIL  drc          3 of 4 items passed, 2480 s    (only: nothing fails under the pending row: remove it)
+   PASS  levels, goals
+   N/A   rebuilt, frozen, antenna, faults, record (19 figures written to runs/signoff.csv, not compared)
+   SIGNOFF FAIL steppe_tfu (not signed off): 21 passed; failed: routing, drc, lvs, exceptions; open: ir, slack,
+   clocks, electrical
+
+It took 41 minutes, DRC the longest (815 of the die's 4,071 windows of 10 um).
 
 The readings:
 
-- **lvs** and **routing** pass on their own items: the GDS's metal and vias trace to every pin with no short or
-  open (top-signoff-02: 284 shorts), and the route passes the command's routing items. Their pending rows are
-  removed.
+- **lvs**, **routing** and **drc** pass on their own items: the GDS's metal and vias trace to every pin with no
+  short or open (top-signoff-02: 284 shorts), the route passes the command's routing items, and the deck judges
+  no marker on its 815 windows (top-signoff-02: 660 in 15 rules); 541,061 markers lie in the 19 rules that
+  stock blocks break too, which the command does not judge. Their pending rows are removed. The trunk's
+  double-spacing rule at the layers' own width leaves no width marker.
 - **slack**: hold passes at every corner in both modes. Setup misses at SS by 105.2 ps (225 of 21,517
   endpoints, 3.18 ns in all), worst ``u_bist_ctrl.busy_relayed[3]`` to ``held_fail[7]``, and at TT by 16.1 ps
   at one endpoint, ``req_valid`` into ``clock_gate_clone_13``'s enable. The families are top-route-19's.
