@@ -37,3 +37,18 @@ Clock skew (``make clock-skew``, 515 s): 23 items pass, 4 fail.
 The top's registers against the slices': 31 of 6,042 over the 30 ps band at SS (checks-03, the old top: 2,775),
 more at TT and FF, where the extracted balance, made at SS alone, does not reach. The worst register is the
 same one that sets the clock slew, on a leaf of the result ordering's merge stage.
+
+Flat static IR drop (``make flat-ir POWER_THREADS=8``, all eight placements with their own grids and power, fed at
+the bumps, 1.25 times the workload's power, 371.44 mW loaded; memory power from the abstract model, so the
+figures are estimates): both rails pass.
+
+.. code-block:: text
+
+   PASS flat ir VDD: 2.41% (16.84 mV) against 3% (21.0 mV) at 1.25 times the workload's power
+   PASS flat ir VSS: 2.61% (18.24 mV) against 3% (21.0 mV) at 1.25 times the workload's power
+   VDD split: top grid to the slices' M6 straps 2.13%, inside a slice beyond its worst M6 point 0.35%
+   VSS split: top grid to the slices' M6 straps 2.39%, inside a slice beyond its worst M6 point 0.23%
+
+The sum passes (checks-03 on the old top: VDD 3.06%, failing), but at this power the top's own share is 2.38% on
+VSS against the 1.9% that the specification gives it, as the command found at the virus power (top-signoff-03).
+The IR maps were not drawn again.
