@@ -42,6 +42,8 @@ module tfu_bist_ctrl
   logic report;
   logic begin_test;
   logic finishing;
+  logic all_idle;
+  logic [SLICES-1:0] fail_seen;
   logic [SLICES-1:0] held_fail;
   logic [SLICES-1:0] busy_relayed;
   logic [SLICES-1:0] fail_relayed;
@@ -130,11 +132,27 @@ module tfu_bist_ctrl
     end
   end
 
+  // Slice status at the hub
+  // The eight relayed busy flags arrive from both legs of the L, and their AND steers the sequence, the
+  // acknowledge and the eight held fail bits. A register stage between the AND and its loads gives each side a
+  // cycle of its own, and the fail bits take the same stage, so that each pairs with its busy flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_idle <= 1'b1;
+    end else begin
+      all_idle <= busy_relayed == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_seen <= fail_relayed;
+  end
+
   // Sequence
   // DRAIN stops issue and waits until every issued request has returned. A test that has started
   // always runs to its end, because the slices' memories are in use. A fabric reset only drops its result.
   assign begin_test = state == IDLE && request_sync && !ack;
-  assign finishing = state == RUN && busy_relayed == '0;
+  assign finishing = state == RUN && all_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,7 +214,7 @@ module tfu_bist_ctrl
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      held_fail <= fail_relayed;
+      held_fail <= fail_seen;
     end
   end
 

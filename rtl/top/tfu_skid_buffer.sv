@@ -41,17 +41,23 @@ module tfu_skid_buffer #(
   end
 
   // Entries
+  // The entry at the write index is free whenever in_ready is set, so it takes the port's word on each such
+  // cycle and keeps the word that a push leaves in it. Its clock gate's enable then comes from registers alone:
+  // in_valid arrives at half the period, and through the push it reached the gate's copies in other regions of
+  // the L too late (run top-signoff-03).
   for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic written;
     logic load;
     logic entry_clk;
     logic [WIDTH-1:0] word;
 
-    assign load = push && write_index == 1'(index);
+    assign written = push && write_index == 1'(index);
+    assign load = in_ready && write_index == 1'(index);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[index] <= 1'b0;
-      end else if (load) begin
+      end else if (written) begin
         entry_valid[index] <= 1'b1;
       end else if (out_take && read_index == 1'(index)) begin
         entry_valid[index] <= 1'b0;

@@ -66,8 +66,8 @@ package tfu_top_pkg;
   localparam int RESULT_DEPTH = RESULT_CREDITS - 1;
 
   // Memory BIST
-  // The start pulse and the busy flags cross the spine both ways, so busy is sampled only from this many
-  // cycles after the start pulse.
-  localparam int BIST_SETTLE = 2 * SPINE_STAGES + 3;
+  // The start pulse and the busy flags cross the spine both ways, and the busy flags' AND takes one more
+  // register at the hub, so busy is sampled only from this many cycles after the start pulse.
+  localparam int BIST_SETTLE = 2 * SPINE_STAGES + 4;
 
 endpackage
