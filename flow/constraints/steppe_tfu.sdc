@@ -32,8 +32,8 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # The flow leaves test_mode free and untimed: it has no input delay, so no path starts at it, and its net is
-  # repaired for slew and load like any other. Held low here by case analysis, the net from its input buffer to
+  # The flow leaves test_mode free, timed over ten core periods like scan_en below, so that its net is repaired
+  # for slew and load like any other. Held low here by case analysis, the net from its input buffer to
   # the five reset gates across the L kept 570 um of unbuffered wire, and sign-off's modes, which hold it as
   # well, measured 2.74 ns of slew at its far load at SS, with 434 pins over the limit behind it in the reset
   # tree (top-route-19's sign-off run).
@@ -118,14 +118,16 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[57]}]
 # the L, has ten core periods to settle. Sign-off's modes hold scan_en by case analysis and time none of its own
 # paths. At one core period its paths led the flow's setup repair by 100 ps and more while the functional paths
 # waited (run top-cts-04).
+# test_mode is set before either clock starts and gets the same ten periods in the flow.
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 
-  # The register file's scan flops take scan_en too. It is static while hclk runs, so only the flow sees this.
-  set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+  # The register file's scan flops take scan_en, and the fabric's reset synchronizers test_mode. Both are static
+  # while hclk runs, so only the flow sees this.
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 }
 
 # Core reset
@@ -142,8 +144,8 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset
 # The clk copy of the fabric reset is cleared by the hclk synchronizer's output, a crossing into a reset
 # synchronizer, so it keeps a bound of one core period and no removal check.
 set fabric_reset [get_pins u_fabric_reset_clk.*_reg/RESETN]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to $fabric_reset
-set_false_path -hold -from [get_clocks hclk] -to $fabric_reset
+set_max_delay 943 -ignore_clock_latency -from [get_cells u_fabric_reset.second_stage_reg] -to $fabric_reset
+set_false_path -hold -from [get_cells u_fabric_reset.second_stage_reg] -to $fabric_reset
 
 # Crossings from hclk to clk
 # Kernel hold, weight write and BIST start requests, and the zero-sum acknowledge, enter two-flop
