@@ -799,3 +799,14 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - 0 router; DRC see the record
      - 56,646 cells
      - top-signoff-03.rst
+   * - top-ir-02
+     - fc8fe8f838ae
+     - early IR drop of twelve grid and bump variants on top-route-19's floorplan (estimates); the M8/M9 mesh
+       goes to a 6 um pitch, VSS centred on its pads
+     -
+     -
+     -
+     -
+     -
+     - VSS 8.04 mV, VDD 6.51 mV (baseline 10.22, 7.45)
+     - top-ir-02.rst

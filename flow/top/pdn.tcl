@@ -11,9 +11,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The bumps form an array of 16 um pads, VDD and VSS alternating. M8 and M9 carry both nets under every bump
-# column and row at an 8 um pitch, VSS 2 um and VDD 6 um past each pad's centre (mod 8), so a pad covers two
-# straps of its own net in each direction.
-set mesh_pitch 8.0
+# column and row at a 6 um pitch, VSS centred on each pad's centre and VDD 3 um past it (mod 6), so a pad covers
+# three straps of its own net in each direction for VSS and two for VDD. At an 8 um pitch, two straps each, VSS
+# dropped 2.15% over s7 against the top's 1.9% (run top-signoff-03). On the early analysis of the same floorplan
+# the 6 um pitch took the worst VSS drop from 10.2 to 8.0 mV and VDD's from 7.5 to 6.5 mV. Moving the bump array
+# by the L's edges (first pad at 14, 46 um, three columns in the short leg) gained 0.3 mV on VSS and 1.0 mV on
+# VDD, so the array stays. Straps wider than 1.6 um stay off, since 1.6 um is what the deck has passed (run
+# top-ir-02).
+set mesh_pitch 6.0
 set mesh_width 1.6
 set mesh_gap [expr {$mesh_pitch / 2 - $mesh_width}]
 lassign $::env(TOP_BUMP_ORIGIN) bump_x bump_y
@@ -21,8 +26,8 @@ if {fmod($::env(TOP_BUMP_PITCH), $mesh_pitch) != 0} {
   error "the bump pitch $::env(TOP_BUMP_PITCH) um is no multiple of the $mesh_pitch um mesh"
 }
 set core [$block getCoreArea]
-set mesh_x [expr {fmod($bump_x + 2.0 - [$core xMin] / double($units) + $mesh_pitch, $mesh_pitch)}]
-set mesh_y [expr {fmod($bump_y + 2.0 - [$core yMin] / double($units) + $mesh_pitch, $mesh_pitch)}]
+set mesh_x [expr {fmod($bump_x - $mesh_width / 2 - [$core xMin] / double($units) + $mesh_pitch, $mesh_pitch)}]
+set mesh_y [expr {fmod($bump_y - $mesh_width / 2 - [$core yMin] / double($units) + $mesh_pitch, $mesh_pitch)}]
 
 # Find the vertical channels between long-leg slices, where the rows are shortest
 set slices {}
