@@ -366,6 +366,46 @@ proc legalize {} {
 }
 legalize
 
+# Split the leaves that the builder spread too wide
+# The builder's clusters can exceed their diameter: on top-route-19 a fill entry leaf drove 17 flops over 105 um of
+# one row, 103 ps of clock slew at TT against the specification's 60 ps, and 43 clock pins were over (run
+# top-signoff-03). A leaf whose flops span more than twice the cluster diameter is cut along its longer side into
+# pieces of equal count, each but the first on a new buffer of the same kind on the same input net, so that every
+# piece keeps the leaf's level. The move below then sets each leaf in the middle of its flops.
+set span_limit [expr {2 * $::env(TOP_CTS_CLUSTER_DIAMETER) * $units}]
+set split_leaves 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_} [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set sinks [lmap iterm [[[$inst findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $sinks] < 2} continue
+  set xs [lmap iterm $sinks { [$iterm getBBox] xCenter }]
+  set ys [lmap iterm $sinks { [$iterm getBBox] yCenter }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($dx, $dy)}]
+  if {$span <= $span_limit} continue
+  set pieces [expr {min([llength $sinks], int(ceil(double($span) / $span_limit)))}]
+  set keyed [lmap iterm $sinks x $xs y $ys { list [expr {$dx >= $dy ? $x : $y}] $iterm }]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set size [expr {int(ceil(double([llength $sorted]) / $pieces))}]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set members [lrange $sorted [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $members { [$iterm getBBox] xCenter }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $members { [$iterm getBBox] yCenter }]] / [llength $members]}]
+    set net [clock_buffer [$inst getMaster] clkbuf_leaf_split_$split_buffers $input $x $y]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr split_buffers
+  }
+  incr split_leaves
+}
+puts "clock_tree: $split_leaves leaves wider than [expr {$span_limit / $units}] um split, $split_buffers buffers added"
+
 # Move each buffer of the local trees to the middle of its loads
 # The builder left leaves of the short leg's gated groups at the die's left edge, 85 um from their 20 flops,
 # which they then drove at 250 ps of slew at SS (run top-route-13), and it put the first buffer of a gate copy's

@@ -114,6 +114,11 @@ foreach pin $pins {
 }
 puts "global_place: set $held cells of the fill port below its pins"
 
+# Tell a buffer or inverter, as port buffering and repair put them, from logic
+proc is_port_repeater {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
 # Hold the result port's handshake registers beside the port
 # res_ready arrives late, and the result buffer's count, read index, output valid and the taken registers that
 # carry the handshake to the hub are the only registers that it reaches. Left to the placer, count sat at the top
@@ -198,6 +203,55 @@ if {![llength $request_buffers]} {
   error "global_place: found no request port buffer"
 }
 puts "global_place: set the request port's [llength $request_buffers] buffers beside its pins"
+
+# Hold the AHB port's output registers beside their pins
+# Sign-off holds each register on a port path within 5% of its clock's period of the mean arrival. Left to the
+# placer, ahb_hrdata[8]'s register stood 150 um below the register file's strip, and the tree builder hung it on
+# one of the tree's upper buffers, 130 ps before the other port registers (port skew 126.1 ps against 125 ps,
+# run top-signoff-03). The register that drives each AHB output, through its port buffer, is held in the rows
+# below its pin while the placer runs, so that it joins the other port registers' leaves.
+set ahb_registers {}
+set ahb_taken {}
+foreach bterm [$block getBTerms] {
+  if {![string match ahb_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [is_port_repeater [$driver getInst]]} {
+    set input [[$driver getInst] findITerm A]
+    set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+  }
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+    error "global_place: AHB output [$bterm getName] has no register behind its buffers"
+  }
+  set inst [$driver getInst]
+  set width [[$inst getMaster] getWidth]
+  set box [$bterm getBBox]
+  lassign [nearest_row_point [$box xCenter] [$box yCenter] $width] column row_y
+  set offsets {0}
+  for {set step 1} {$step < 60} {incr step} { lappend offsets [expr {$step * $width}] [expr {-$step * $width}] }
+  foreach offset $offsets {
+    set left [expr {$column + $offset}]
+    if {![in_row $left $row_y $width]} continue
+    set free 1
+    foreach interval [expr {[dict exists $ahb_taken $row_y] ? [dict get $ahb_taken $row_y] : {}}] {
+      if {$left < [lindex $interval 1] && $left + $width > [lindex $interval 0]} { set free 0; break }
+    }
+    if {$free} break
+  }
+  dict lappend ahb_taken $row_y [list $left [expr {$left + $width}]]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $row_y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+  lappend ahb_registers $inst
+}
+if {![llength $ahb_registers]} {
+  error "global_place: found no AHB output register"
+}
+puts "global_place: set the AHB port's [llength $ahb_registers] output registers beside their pins"
 
 # Hold each slice's spine stage beside the slice
 # A slice port has half the period outside the slice, so the top's register at each end of it must stand beside
@@ -369,6 +423,49 @@ foreach stage $stages {
 }
 puts "global_place: set [llength $stages] registers that face a single slice beside its pins"
 
+# Hold the BIST controller's status stage at the foot of the short leg
+# The register stage after the relays of the slices' busy and fail flags has its loads in the BIST sequence at the
+# spine's left end. Left to the placer, its fail bits went with the held fail word up the short leg, 780 um from
+# s4's relay at the long leg's far end (-118.9 ps after the tree's repair, run top-route-20). The stage is held
+# on the spine below the short leg's right edge, the point of the spine nearest to both legs.
+set short_leg_right [tcl::mathfunc::min {*}[lmap name $short_leg { [[$block findInst $name] getBBox] xMax }]]
+set status_x [expr {$short_leg_right - round(6 * $units)}]
+set status_stage {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bist_ctrl\.(all_idle|fail_seen\[\d+\])_reg$} [string map {\\ {}} [$inst getName]]]} {
+    lappend status_stage $inst
+  }
+}
+if {[llength $status_stage] != [llength $slice_names] + 1} {
+  error "global_place: found [llength $status_stage] of the BIST status stage's [expr {[llength $slice_names] + 1}] registers"
+}
+foreach inst $status_stage {
+  set width [[$inst getMaster] getWidth]
+  lassign [nearest_row_point $status_x $spine_middle $width] column row_y
+  set offsets {0}
+  for {set step 1} {$step < 40} {incr step} { lappend offsets [expr {$step * $width}] [expr {-$step * $width}] }
+  foreach offset $offsets {
+    set left [expr {$column + $offset}]
+    if {![in_row $left $row_y $width]} continue
+    set free 1
+    foreach interval [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+      if {$left < [lindex $interval 1] && $left + $width > [lindex $interval 0]} { set free 0; break }
+    }
+    if {$free} break
+  }
+  dict lappend taken $row_y [list $left [expr {$left + $width}]]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $row_y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+}
+puts [format "global_place: set the BIST status stage's %d registers on the spine at x %.1f um" \
+  [llength $status_stage] [expr {$status_x / double($units)}]]
+
 # Place for timing, with the slices fixed and the blockages over them
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
@@ -386,8 +483,14 @@ foreach inst $handshake {
 foreach inst $request_buffers {
   $inst setPlacementStatus PLACED
 }
+foreach inst $ahb_registers {
+  $inst setPlacementStatus PLACED
+}
 foreach stage $stages {
   [lindex $stage 0] setPlacementStatus PLACED
+}
+foreach inst $status_stage {
+  $inst setPlacementStatus PLACED
 }
 
 # Move the cells that the placer left outside the rows

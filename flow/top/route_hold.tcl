@@ -68,10 +68,26 @@ set before [eco_cells]
 source [file dirname [info script]]/route_resources.tcl
 global_route -start_incremental
 eco_start_legalizer
-# Repair that stops on a net that the incremental route cannot join (RSZ-0074, run top-route-18) keeps what it has
-# done, and the stage goes on.
+
+# Repair slew and load on the extracted wires
+# Repair before routing sees the placement's estimates, and on top-route-19's extracted wires sign-off found 434
+# pins over the slew limit, most of them repeaters on long wires (run top-signoff-03).
+if {[catch {repair_design -verbose} message]} {
+  puts "route_hold: electrical repair stopped: $message"
+}
+
+# Repair setup by sizing first, then with buffers
+# With buffering, repair stopped at the first net that the incremental route could not join (RSZ-0074, runs
+# top-route-18 and -19), with the normalizer's stages still 45 ps short. Sizing alone changes no net, so it runs
+# to its end first. Repair that stops keeps what it has done, and the stage goes on. Pins are not swapped, since
+# only new and resized cells have their nets routed again.
 if {[worst_slack -max] < 0 && [catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
-    -repair_tns $::env(REPAIR_TNS_PCT) -skip_gate_cloning -verbose} message]} {
+    -repair_tns $::env(REPAIR_TNS_PCT) -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose} message]} {
+  puts "route_hold: setup repair by sizing stopped: $message"
+}
+report_worst_slack -max
+if {[worst_slack -max] < 0 && [catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
+    -repair_tns $::env(REPAIR_TNS_PCT) -skip_gate_cloning -skip_pin_swap -verbose} message]} {
   puts "route_hold: setup repair stopped: $message"
 }
 report_worst_slack -max
