@@ -325,7 +325,9 @@ long leg, where result ordering reads it.
 Fill distribution
 ~~~~~~~~~~~~~~~~~
 
-``fill_ready`` is registered, and the port takes beats into a two-entry buffer. For each slot the top counts
+``fill_ready`` is registered, and the port takes beats into a two-entry buffer. As in the request buffer, the
+entry that the next beat will fill loads the port's word on every cycle that ``fill_ready`` is high, and keeps it
+once a beat is taken, so the entries' clock gates take their enables from registers alone. For each slot the top counts
 its open windows, at most two, and the beats that the oldest one still needs, starting from n x n at its grant.
 The beat at the head of the buffer leaves when its slot has an open window and its slice holds a credit.
 Otherwise it waits, and the port waits behind it. Each slice starts with two credits after reset, one for each
@@ -451,8 +453,10 @@ crossing, the start crosses to ``clk`` as a four-phase request. Dispatch stops i
 until every request that it has issued to a slice has returned its last pixel. Requests that wait at dispatch
 stay there until the test ends, so they never delay it. The top then sends ``bist_start`` to all slices in one
 cycle and keeps dispatch stopped until all slices have lowered ``bist_busy``. Start and busy each pass the leg
-registers, so busy is sampled only from five cycles after the start. At the end the top captures each slice's
-``bist_fail`` into a held word and raises the acknowledge. The register file copies the word into
+registers, and the AND of the eight busy flags takes one more register at the spine's left end, so busy is
+sampled only from six cycles after the start. The fail flags pass that register stage too, so that each stays
+paired with its busy flag. At the end the top captures each slice's ``bist_fail`` into a held word and raises
+the acknowledge. The register file copies the word into
 ``BIST_RESULT`` when it sees the acknowledge, clears ``BIST_BUSY`` and sets ``BIST_DONE``.
 
 March C- takes ten operations a word. The nine memories of a slice step through the 256 addresses together, and
@@ -1121,6 +1125,18 @@ eco/ that make applies to a copy.
 After the freeze the subnormal shift register was replicated in each normalizer channel, because the single
 register that fed all four channels' alignment shifters started the worst setup path of run top-signoff-02
 (-233.2 ps at SS).
+
+Two more changes followed the sign-off run top-signoff-03, each at one of its worst setup families at SS:
+
+* The BIST controller registers the AND of the relayed busy flags, and the fail flags with it, before they reach
+  the sequence and the held fail word (-105.2 ps, the AND sent across the L within one cycle). The settle count
+  grows by one cycle to match.
+* The two-entry request and fill buffers load their free entry while ``req_ready`` or ``fill_ready`` is high,
+  instead of on a taken word, so that ``req_valid`` and ``fill_valid`` no longer reach the entries' clock gates
+  (-102.4 and -50.9 ps into gate copies in other regions of the L). An entry that holds no word may then toggle
+  while the port is idle.
+
+The bench passes all sixteen runs on the changed RTL, with line and branch coverage and the mutants as before.
 
 Area and outline
 ----------------

@@ -439,6 +439,8 @@ foreach inst [$block getInsts] {
 if {[llength $status_stage] != [llength $slice_names] + 1} {
   error "global_place: found [llength $status_stage] of the BIST status stage's [expr {[llength $slice_names] + 1}] registers"
 }
+# A slice without a relay feeds its stage register from its pins, and that register is held beside them above.
+set status_stage [lmap inst $status_stage { expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst} }]
 foreach inst $status_stage {
   set width [[$inst getMaster] getWidth]
   lassign [nearest_row_point $status_x $spine_middle $width] column row_y
