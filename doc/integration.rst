@@ -367,8 +367,9 @@ whole L:
      - VDD and VSS alternate in both directions, VDD where the column and row numbers add up to an even number,
        so each rail has one bump per 4,608 um2.
    * - Mesh
-     - M8 horizontal and M9 vertical, 1.6 um straps at an 8 um pitch. Each pad covers two straps of its own net
-       in each direction and feeds them at the four points where they cross.
+     - M8 horizontal and M9 vertical, 1.6 um straps of each net at a 6 um pitch, VSS centred on its pads and VDD
+       3 um from them. A VSS pad covers three straps of its net in each direction and feeds them at the nine
+       points where they cross, a VDD pad two and four (run top-ir-02 gives the reason).
    * - Top grid
      - M1 and M2 rails, and 0.544 um M7 straps of each net at a 10.8 um pitch, joining the slices' M6 supply
        pins. Where rows end more than 3 um from a strap of a net, an extra strap of that net stands beside the

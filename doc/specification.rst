@@ -762,7 +762,8 @@ Power
      - 0.5%
    * - Top
      - M1 and M2 rails, M7 straps over everything joining the slices' M6 pins, with a strap of each net within
-       2.5 um of every vertical edge where rows end, M8 and M9 mesh
+       2.5 um of every vertical edge where rows end, M8 and M9 mesh of 1.6 um straps of each net at a 6 um
+       pitch, VSS centred on its pads (run top-ir-02)
      - Bumps on a 48 um array over the L
      - 1.9%
 
