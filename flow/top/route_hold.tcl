@@ -120,9 +120,29 @@ if {[worst_slack -min] < 0 && [catch {repair_timing -hold -hold_margin $::env(HO
   puts "route_hold: hold repair stopped: $message"
 }
 
+# Take the nets of the earlier routes' last violations
+# The detailed route can end with a violation that its last rounds no longer move: top-route-20's ended after its
+# 64 rounds with one M6 short between a fill bit and a VDD pin of s5. Each signal net that the detailed route's or
+# the balance stage's report names is routed again here with the changed nets.
+set flagged {}
+foreach report [list $reports/route_drc.rpt $reports/route_balance_drc.rpt] {
+  if {![file exists $report]} continue
+  set file [open $report]
+  foreach {whole name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} { set net [$block findNet $name] }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $flagged $net] < 0} {
+      lappend flagged $net
+    }
+  }
+  close $file
+}
+puts "route_hold: [llength $flagged] nets named in the earlier routes' violations routed again:\
+  [lmap net $flagged { $net getName }]"
+
 # Legalize the new buffers alone, and route them and the nets beside them
 set added [eco_legalize $before route_hold]
-eco_rip $added {} route_hold hold
+eco_rip $added $flagged route_hold hold
 eco_route hold route_hold
 
 write_db $::env(STAGE_OUTPUT)
