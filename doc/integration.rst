@@ -508,10 +508,10 @@ the L1 there. The memories have an abstract and no layout, so their cells are em
 Known limits
 ------------
 
-The slice is signed off (SIGNOFF PASS, run signoff-05). The top is not. Its last whole sign-off run was on the
-118.5 um slice and a detailed route cut to two of its 64 iterations (run top-signoff-02, SIGNOFF FAIL). The top
-has since moved to the 123.6 um slice and been rebuilt through global routing and part of its detailed route
-(runs top-route-13 and top-route-14). signoff/pending lists every open check with its figure. In detail:
+The slice is signed off (SIGNOFF PASS, runs signoff-05 and signoff-06). The top is not. Its last whole sign-off
+run, top-signoff-03 on the route of top-route-19, ended in SIGNOFF FAIL with routing, DRC and LVS passing.
+top-route-20 has since changed the RTL in two places, the grid and the flow; its figures are in its record.
+signoff/pending lists every open check with its figure. In detail:
 
 .. list-table::
    :header-rows: 1
@@ -520,43 +520,46 @@ has since moved to the 123.6 um slice and been rebuilt through global routing an
      - State
      - Run
    * - Top routing
-     - Global routing overflows by 530 units, 280 of them fill bits within 15 um of the ends of the pin row over
-       s1. The detailed route had 1,196 violations left after six iterations, about 830 on M6 and V6. The fill
-       pins may move when this is fixed.
-     - top-route-14
+     - Clean in top-route-19 (0 violations after 22 iterations). top-route-20's detailed route ended with one
+       M6 short between a fill bit and a VDD pin of s5, which its hold stage routes again.
+     - top-route-19, top-route-20
    * - Top timing
-     - Functional setup -233.2 ps at SS, hold -110.2 ps at SS and -146.1 ps at FF, on the cut route. On the
-       current global routes, setup -349.2 ps on one path (slice 4's ``bist_fail`` to its relay register), the
-       next at -65.3 ps, and hold -43.5 ps at SS and -73.8 ps with FF loaded. Hold repair on routed wires was
-       off in these runs.
-     - top-signoff-02, top-route-14
+     - Setup -105.2 ps at SS and -16.1 ps at TT in top-signoff-03, hold met at every corner. Its three worst
+       families are removed in the RTL since. top-route-20's extracted wires miss by about 130 ps on the core
+       reset's path from its synchronizer at the short leg's left edge to the result buffer at the long leg's far
+       end, and by about 50 ps in the normalizer's multiplier stages.
+     - top-signoff-03, top-route-20
    * - Top clocks
-     - Port register skew 109.6 ps against 47.2 ps, clock slew 225.5 ps at TT against 60 ps. On the current
-       global routes, 223 clock pins over 60 ps of slew at SS.
-     - top-signoff-02, top-route-14
+     - In top-signoff-03 hclk's port skew was 126.1 ps against 125 ps and clock slew 115.7 ps at TT against
+       60 ps. In top-route-20 the tree builder left 181 of hclk's flops on one buffer without a tree.
+     - top-signoff-03, top-route-20
    * - Across the levels
-     - Flat timing and the skew between the levels fail, and neither has run on the current floorplan.
-     - checks-03
+     - Flat timing misses setup by 115.8 ps at SS on a fill bit into s4: the slice's timing view gives its input
+       setup as a scalar, so the top alone does not see the cost of a slow edge at the slice's pin, and an 81 fF
+       net into three slices' pins passes at the top and fails flat. The top's registers lie within 30 ps of the
+       slices' at SS but not at TT and FF (116 and 230 registers out of band).
+     - checks-04
    * - IR drop
-     - The top's 2.27% on VDD and 2.12% on VSS exceed its 1.9%, and the flat 3.06% on VDD exceeds 3%. Not
-       measured on the current floorplan. Estimates.
-     - top-signoff-02, checks-03
-   * - DRC, LVS, electrical
-     - 660 judged DRC markers, 284 shorts (VDD to VSS among them), slew over at 617 pins and capacitance at 6,
-       all on the cut route
-     - top-signoff-02
+     - The top's VSS share was 2.15% against 1.9% over s7; the mesh is now at a 6 um pitch, which the early
+       analysis puts at about 1.69% (estimate). The flat drop at 1.25 times the virus power passes, 2.41% VDD
+       and 2.61% VSS. Estimates.
+     - top-signoff-03, top-ir-02, checks-04
+   * - Electrical
+     - Slew over the limit at 434 pins in top-signoff-03, most behind ``test_mode``'s net, which the flow now
+       repairs, and on repeaters of long routed wires, which the hold stage now repairs.
+     - top-signoff-03
    * - Views of the top
-     - Last written from the cut route on the 118.5 um slice's L, whose bounding box was 384,929 um2. None are
-       recorded on the current floorplan.
-     - top-route-09
+     - Written by ``make top-views`` from the final database of the run named in the README.
+     - top-route-20
    * - Memories
      - Typical-only timing views and an abstract power model, so paths and power through them are estimates.
        No layout in the GDS.
      -
    * - Test
-     - No capture mode or test patterns. Shift simulated on the earlier floorplan only.
+     - No capture mode or test patterns. Shift simulated through every chain on the final databases of
+       checks-03.
      - checks-03
    * - Verification
      - One of the top's mutants survives the bench: an inverted clock on a slice's weight capture gate, which a
        zero-delay simulation cannot see at the ports.
-     - bench-01, top-signoff-02
+     - top-signoff-03

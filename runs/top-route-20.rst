@@ -32,6 +32,25 @@ path (``u_bist_ctrl.fail_relayed[4] -> fail_seen[4]``), and the run was stopped 
 stage is held on the spine from this run on. A slice without a relay feeds its stage register from its own
 pins, and the placement holds that register beside them.
 
+A second placement was tried beside the detailed route, in a scratch checkout, with the core domain's four
+reset synchronizer registers held at the same point of the spine as the BIST status stage (they had stood at
+the short leg's left edge, 918 um from the result buffer, -174.2 ps on this run's extracted wires):
+
+.. code-block:: text
+
+   placed (ideal clocks): setup +22.5 ps (this run: -96.1 ps)
+   tree stage's repair: setup +10.1 ps, hold -11.3 ps
+   global route: 3 units of overflow
+   route_repair: from -259.8 ps (TNS -32.5 ns, 1,063 endpoints; the result buffer's count and the normalizer's
+     stages the worst), then stopped in its incremental route:
+     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (836, 48) usage=65535 limit=3300
+     (an edge of the spine at about x 476 um, y 27 um)
+
+So holding the synchronizers took the placement's worst path out, but on both placements of this RTL the
+global routes read about 200 to 270 ps worse than the tree stage's estimate (+4.7 to -189.8 ps here, +10.1 to
+-259.8 ps there), where top-route-19's repair on its global routes ended at -32.1 ps from the tree's -54.9 ps. The
+cause of that gap is not yet found, and the change is not in the flow.
+
 Placement, tree and global routes
 ---------------------------------
 
@@ -52,3 +71,15 @@ Placement, tree and global routes
      congestion report (top-route-19: -32.1 ps)
 
 The congestion picture of these global routes is ``top-route-20-congestion.png``.
+
+hclk's tree
+-----------
+
+The tree builder copied hclk's root buffer (``clone_1_hclk_root``, 155 um from the port at (64.0, 429.0) um) and
+hung 181 of the register file's flops on the copy's net, ``clonenet_1_hclk_root_net``, which it then left
+without a tree, since that net is not in the list it is given; the root buffer's own net kept 72 sinks and got
+its tree. On the global routes the copy drove 164 fF, 866 ps of slew at ``bist_busy_reg`` (SS). The builder
+copies the driver of a root net whose sinks stand in clusters far apart. top-route-19, without the AHB output
+registers held at their pins, had no copy; this run and the scratch placement above, both with them held, have
+one. A second call of the builder for the copy's net in the same session stopped with ``[ERROR CTS-0065]
+Normalized values in the LUT should be in the range [1, 1023]`` (tried on the scratch placement).
