@@ -173,7 +173,9 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.stamp
 
 # Clock balance on the extracted routed wires, extracted by the slice flow's script in a session of its own
 # A stage that routes on the routed top stops with status 3 when a pin has lost its access point, and runs again
-# with that pin's net routed as well, at most five times (flow/top/route_eco.tcl).
+# with that pin's net routed as well, at most five times (flow/top/route_eco.tcl). The shell runs with -e, so
+# the status is taken with || inside the loop: taken after the command, a status of 3 ended the recipe instead
+# (top-route-20's hold stage).
 $(TOP_BUILD)/6_3_balance.stamp: $(TOP_BUILD)/6_2_route.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) \
 	  $(TOP_CLOCK_LINE_BUFFER) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) \
@@ -183,11 +185,11 @@ $(TOP_BUILD)/6_3_balance.stamp: $(TOP_BUILD)/6_2_route.odb FORCE
 $(TOP_BUILD)/6_3_balance.odb: $(TOP_BUILD)/6_3_balance.stamp
 	@$(RUN) top_extract $(TOP_BUILD)/logs/6_3_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb \
 	  STAGE_OUTPUT=$(TOP_BUILD)/6_2_route.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
-	@rm -f $(TOP_BUILD)/reports/route_balance_access_nets.txt; for attempt in 1 2 3 4 5; do \
+	@rm -f $(TOP_BUILD)/reports/route_balance_access_nets.txt; for attempt in 1 2 3 4 5; do status=0; \
 	  $(RUN) top_route_balance $(TOP_BUILD)/logs/6_3_2_balance.log env STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb \
 	    STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_2_route.spef $(TOP_ROUTE_ENV) \
-	    ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/route_balance.tcl; \
-	  status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	    ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/route_balance.tcl || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
 	done; exit 1
 
 # Hold repair on the extracted routed wires, extracted again after the balance
@@ -200,12 +202,12 @@ $(TOP_BUILD)/6_3_hold.stamp: $(TOP_BUILD)/6_3_balance.odb FORCE
 $(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp
 	@$(RUN) top_extract $(TOP_BUILD)/logs/6_3_3_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_3_balance.odb \
 	  STAGE_OUTPUT=$(TOP_BUILD)/6_3_balance.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
-	@rm -f $(TOP_BUILD)/reports/route_hold_access_nets.txt; for attempt in 1 2 3 4 5; do \
+	@rm -f $(TOP_BUILD)/reports/route_hold_access_nets.txt; for attempt in 1 2 3 4 5; do status=0; \
 	  $(RUN) top_route_hold $(TOP_BUILD)/logs/6_3_4_hold.log env STAGE_INPUT=$(TOP_BUILD)/6_3_balance.odb \
 	    STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_3_balance.spef STAGE_CORNERS="$(TOP_REPAIR_CORNERS)" \
 	    $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) HOLD_REPAIR=$(TOP_ROUTE_HOLD_REPAIR) \
-	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_ROUNDS=$(TOP_HOLD_ROUNDS) $(TOP_OPENROAD) flow/top/route_hold.tcl; \
-	  status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_ROUNDS=$(TOP_HOLD_ROUNDS) $(TOP_OPENROAD) flow/top/route_hold.tcl || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
 	done; exit 1
 
 top-route: $(TOP_BUILD)/6_3_hold.odb
