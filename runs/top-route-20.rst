@@ -83,3 +83,79 @@ copies the driver of a root net whose sinks stand in clusters far apart. top-rou
 registers held at their pins, had no copy; this run and the scratch placement above, both with them held, have
 one. A second call of the builder for the copy's net in the same session stopped with ``[ERROR CTS-0065]
 Normalized values in the LUT should be in the range [1, 1023]`` (tried on the scratch placement).
+
+Detailed route
+--------------
+
+Eleven threads, from the repaired global routes:
+
+.. code-block:: text
+
+   iteration  violations
+   0          36,102
+   1           6,105
+   2           5,547
+   3 to 13    692, 351, 282, 256, 251, 260, 240, 231, 234, 235, 228
+   14 to 38   38, 32, 32, 37, 26, 26, 25, 24, 24, 21, 21, 28, 17, 17, 7, 7, 7, 6, 6, 7, 4, 4, 2, 2, 2
+   39 to 63   1 in each
+   detail_route: 1 violations left; 3,987 s for the stage (66.5 minutes, all 64 iterations)
+
+   violation type: Short
+     srcs: net:VDD net:net20630
+     bbox = (32.1810, 283.0720) - (32.6190, 283.1040) on Layer M6
+
+``net20630`` is fill bit 32 of s5, from a buffer in the s0/s5 channel over s5 on M7 to its register in the
+s5/s6 channel; the short lies 8 um inside s5's top edge, against one of the slice's VDD pins. The route took 25
+more minutes and three times the iterations of top-route-19's (22 iterations, 41.5 minutes), from a global route
+that had overflowed by 45 before its repair.
+
+Clock balance on the extracted wires
+------------------------------------
+
+.. code-block:: text
+
+   before: setup -174.2 ps at SS (core reset into the result buffer), hold -55.3 ps
+   route_balance: extracted: slices' registers at 794.2 ps (pins 525.0 to 571.5), top registers 727.9 to
+     842.3 ps, 3142 of 8069 more than 30 ps from the slices' mean
+   route_balance: target 766.9 ps, 32 sinks hung again
+   route_balance: 1 cells added or resized, 13 cells on and beside them, 57 nets to route again
+   route_balance: 1 violations left (the same short); 1,506 s for the stage
+
+Setup on the extracted wires before the balance, SS alone, by family (163 failing endpoints):
+
+.. code-block:: text
+
+   -174.2  u_core_reset.second_stage_reg -> u_result_fifo (write_index, read_index, count, taken), res_valid
+   -168.7  u_core_reset.second_stage_reg -> slice_control_flags
+    -78.9  u_core_reset.second_stage_reg -> u_bist_ctrl relays, result_weighted, slice_fill_valid
+    -51.0  u_normalize reciprocal -> saved_8 (63 endpoints); -22.3 aligned_7 -> saved_8
+    -20.3  res_ready -> u_result_fifo.res_data
+    -15.2  slice_fill_data -> g_slice[*].u_slice/fill_data
+
+The three families of top-signoff-03 that the RTL changes address are gone. The core reset's synchronizer
+stands at the short leg's left edge (7.2, 294.8 um), and its output reaches the result buffer at the long leg's
+far end, 918 um away, through a chain of BUFx12f repeaters within one cycle: 850 ps of the path is that chain,
+and the capture clock there comes 168 ps before the launch.
+
+Hold stage
+----------
+
+.. code-block:: text
+
+   before: setup -134.1 ps, hold -70.8 ps (SS and FF loaded, the balanced route extracted again)
+   repair_design: 224 buffers in 463 nets, 202 cells resized
+   setup repair by sizing: 749 cells resized (634 by Vt), -130.2 ps
+   setup repair with buffers: 2 cells resized, -130.2 ps, no RSZ-0074
+   route_hold: round 1: 1736 endpoints below the margin, 1725 served with 1904 cells, 8 left short by setup
+   route_hold: round 2: 44 endpoints below the margin, 33 served with 33 cells, 8 left short by setup
+   route_hold: round 3: 11 endpoints below the margin, 0 served with 0 cells, 8 left short by setup
+   after the chains: hold -27.4 ps; repair_timing -hold: 10 buffers
+   route_hold: 1 nets named in the earlier routes' violations routed again: net20630
+   route_hold: 3047 cells added or resized, 16426 cells on and beside them, 21507 nets to route again
+   incremental detailed route: 43,719 and 3,127 violations after its first two iterations, then
+     [ERROR DRT-1231] Pin u_bist_ctrl.fail_seen\[3\]_reg/SI does not have access point
+   2,595 s, exit status 3
+
+The stage noted the net (``_04672_``) to be routed again, but the recipe ended instead of running it again: the
+shell runs with -e, and the status was read after the command (fixed in the Makefile since). The stage was run
+again by hand with the note kept.
