@@ -46,10 +46,24 @@ the short leg's left edge, 918 um from the result buffer, -174.2 ps on this run'
      [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (836, 48) usage=65535 limit=3300
      (an edge of the spine at about x 476 um, y 27 um)
 
-So holding the synchronizers took the placement's worst path out, but on both placements of this RTL the
-global routes read about 200 to 270 ps worse than the tree stage's estimate (+4.7 to -189.8 ps here, +10.1 to
--259.8 ps there), where top-route-19's repair on its global routes ended at -32.1 ps from the tree's -54.9 ps. The
-cause of that gap is not yet found, and the change is not in the flow.
+On both of these placements the global routes read about 200 to 270 ps worse than the tree stage's estimate
+(+4.7 to -189.8 ps here, +10.1 to -259.8 ps there). The clock's insertion delay is about 780 ps at SS, so the 5%
+derates cost paths between far regions up to about 70 ps; that has not been measured apart from the rest.
+
+A third placement, in the same scratch checkout, holds the reset synchronizers as well and leaves the AHB output
+registers to the placer (the flow of main after this record, ``flow/top/global_place.tcl``):
+
+.. code-block:: text
+
+   placed (ideal clocks): setup +11.0 ps
+   tree stage's repair: setup +4.2 ps, hold -19.2 ps; no copy of hclk's root buffer (see hclk's tree below)
+   global route: 8 units of overflow
+   clock_balance: 64 of 8,069 registers more than 30 ps from the slices' mean; 44 clock pins over 60 ps of
+     slew at SS, 139.5 ps the worst
+   route_repair: from -258.0 ps (TNS -28.1 ns) to +7.3 ps, TNS 0; hold -51.6 ps
+
+Its repair on the global routes meets setup, where this run's left -68.2 ps. Its detailed route was started at
+the end of the session, in the scratch checkout's build folder.
 
 Placement, tree and global routes
 ---------------------------------
