@@ -204,54 +204,6 @@ if {![llength $request_buffers]} {
 }
 puts "global_place: set the request port's [llength $request_buffers] buffers beside its pins"
 
-# Hold the AHB port's output registers beside their pins
-# Sign-off holds each register on a port path within 5% of its clock's period of the mean arrival. Left to the
-# placer, ahb_hrdata[8]'s register stood 150 um below the register file's strip, and the tree builder hung it on
-# one of the tree's upper buffers, 130 ps before the other port registers (port skew 126.1 ps against 125 ps,
-# run top-signoff-03). The register that drives each AHB output, through its port buffer, is held in the rows
-# below its pin while the placer runs, so that it joins the other port registers' leaves.
-set ahb_registers {}
-set ahb_taken {}
-foreach bterm [$block getBTerms] {
-  if {![string match ahb_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-  set driver [[$bterm getNet] getFirstOutput]
-  while {$driver ne "NULL" && [is_port_repeater [$driver getInst]]} {
-    set input [[$driver getInst] findITerm A]
-    set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
-  }
-  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
-    error "global_place: AHB output [$bterm getName] has no register behind its buffers"
-  }
-  set inst [$driver getInst]
-  set width [[$inst getMaster] getWidth]
-  set box [$bterm getBBox]
-  lassign [nearest_row_point [$box xCenter] [$box yCenter] $width] column row_y
-  set offsets {0}
-  for {set step 1} {$step < 60} {incr step} { lappend offsets [expr {$step * $width}] [expr {-$step * $width}] }
-  foreach offset $offsets {
-    set left [expr {$column + $offset}]
-    if {![in_row $left $row_y $width]} continue
-    set free 1
-    foreach interval [expr {[dict exists $ahb_taken $row_y] ? [dict get $ahb_taken $row_y] : {}}] {
-      if {$left < [lindex $interval 1] && $left + $width > [lindex $interval 0]} { set free 0; break }
-    }
-    if {$free} break
-  }
-  dict lappend ahb_taken $row_y [list $left [expr {$left + $width}]]
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $row_y} {
-      $inst setOrient [$row getOrient]
-      break
-    }
-  }
-  $inst setLocation $left $row_y
-  $inst setPlacementStatus FIRM
-  lappend ahb_registers $inst
-}
-if {![llength $ahb_registers]} {
-  error "global_place: found no AHB output register"
-}
-puts "global_place: set the AHB port's [llength $ahb_registers] output registers beside their pins"
 
 # Hold each slice's spine stage beside the slice
 # A slice port has half the period outside the slice, so the top's register at each end of it must stand beside
@@ -468,6 +420,47 @@ foreach inst $status_stage {
 puts [format "global_place: set the BIST status stage's %d registers on the spine at x %.1f um" \
   [llength $status_stage] [expr {$status_x / double($units)}]]
 
+# Hold the core's reset synchronizers at the same point
+# The synchronized core reset is a synchronous reset of registers over the whole L, and its path from the
+# synchronizer has one cycle. Left to the placer, both core-domain synchronizers stood at the short leg's left
+# edge in the s5/s6 channel, 918 um from the result buffer at the long leg's far end, and that path missed by
+# 174.2 ps on the extracted wires (run top-route-20). From the spine below the short leg's right edge the far
+# ends of both legs lie about 630 um away.
+set reset_syncs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(core_reset|fabric_reset_clk)\.(first|second)_stage_reg$} [string map {\\ {}} [$inst getName]]]} {
+    lappend reset_syncs $inst
+  }
+}
+if {[llength $reset_syncs] != 4} {
+  error "global_place: found [llength $reset_syncs] of the core domain's 4 reset synchronizer registers"
+}
+foreach inst $reset_syncs {
+  set width [[$inst getMaster] getWidth]
+  lassign [nearest_row_point $status_x $spine_middle $width] column row_y
+  set offsets {0}
+  for {set step 1} {$step < 60} {incr step} { lappend offsets [expr {$step * $width}] [expr {-$step * $width}] }
+  foreach offset $offsets {
+    set left [expr {$column + $offset}]
+    if {![in_row $left $row_y $width]} continue
+    set free 1
+    foreach interval [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+      if {$left < [lindex $interval 1] && $left + $width > [lindex $interval 0]} { set free 0; break }
+    }
+    if {$free} break
+  }
+  dict lappend taken $row_y [list $left [expr {$left + $width}]]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $row_y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+}
+puts "global_place: set the core domain's [llength $reset_syncs] reset synchronizer registers beside them"
+
 # Place for timing, with the slices fixed and the blockages over them
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
@@ -485,13 +478,13 @@ foreach inst $handshake {
 foreach inst $request_buffers {
   $inst setPlacementStatus PLACED
 }
-foreach inst $ahb_registers {
-  $inst setPlacementStatus PLACED
-}
 foreach stage $stages {
   [lindex $stage 0] setPlacementStatus PLACED
 }
 foreach inst $status_stage {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $reset_syncs {
   $inst setPlacementStatus PLACED
 }
 
