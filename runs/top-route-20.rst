@@ -176,8 +176,8 @@ again by hand with the note kept.
 
 The stage run again by hand got through DRT-1231's point: its incremental route stood at 43,719, 3,121 and 1,645
 violations after its first three iterations, and then from 327 down to 111 to 117 over the next twelve. It was
-stopped there when the session's time ran out, together with the final database, views and sign-off run of this
-run's flow. Its extracted setup after repair (-130.2 ps) and hold after the chains (-27.4 ps) are the figures
+stopped there, since its final database, views and a sign-off run could no longer end within the session, and
+its cores went to the third placement's detailed route. Its extracted setup after repair (-130.2 ps) and hold after the chains (-27.4 ps) are the figures
 above. The third scratch placement's flow (reset synchronizers held, AHB outputs left to the placer) is main's
 from commit 607e435; its placement, tree and global routes are in the scratch build folder, with stamps of the
 same flow.
