@@ -181,3 +181,35 @@ its cores went to the third placement's detailed route. Its extracted setup afte
 above. The third scratch placement's flow (reset synchronizers held, AHB outputs left to the placer) is main's
 from commit 607e435; its placement, tree and global routes are in the scratch build folder, with stamps of the
 same flow.
+
+The third placement's detailed route
+------------------------------------
+
+The flow of main at commit 607e435, in the scratch checkout's build folder, eleven threads:
+
+.. code-block:: text
+
+   iterations 0 to 3:   31,787, 5,354, 4,461, 531
+   iterations 4 to 13:  294, 240, 231, 218, 208, 207, 202, 196, 193, 193
+   iterations 14 to 34: 45, 29, 26, 28, 14, 14, 14, 5, 5, 5, 5, 7, 6, 6, 4, 4, 4, 3, 3, 3, 3
+   iterations 35 to 63: 2 in each
+   detail_route: 2 violations left; 3,088 s for the stage (51.5 minutes)
+
+   violation type: Metal Spacing, net24324 against the die's edge obstruction, on M4
+     bbox = (123.5390, 166.1760) - (123.6060, 166.2000) and (123.5390, 294.2880) - (123.6060, 294.3120)
+
+Both markers lie on the short leg's right edge, the notch's side, x = 123.606 um. On the extracted wires before
+the balance, SS alone, setup is -63.3 ps (240 failing endpoints; top-route-20's own route: -174.2 ps, 163) and hold
+-72.7 ps:
+
+.. code-block:: text
+
+   -63.3  u_core_reset.second_stage_reg -> slice_control_flags, the result buffer, slice_fill_valid (-42.3)
+   -35.1  control_flags -> u_control_spine gate enable
+   -24.8  res_ready -> u_result_fifo.res_data (32 endpoints)
+   -21.8  norm_out_valid_reg -> u_result_fifo.entry (144 endpoints)
+   -21.7  u_normalize reciprocal -> saved_8 (23); -14.1 aligned_7 -> saved_8; -7.3 saved_8 -> product_9
+   -17.3  slice_control_flags -> g_slice[*].u_slice/bist_start
+
+The extracted balance stage was running when the session ended; the hold stage that follows it routes the flagged
+net again.
