@@ -211,5 +211,6 @@ the balance, SS alone, setup is -63.3 ps (240 failing endpoints; top-route-20's 
    -21.7  u_normalize reciprocal -> saved_8 (23); -14.1 aligned_7 -> saved_8; -7.3 saved_8 -> product_9
    -17.3  slice_control_flags -> g_slice[*].u_slice/bist_start
 
-The extracted balance stage was running at this record's commit; the hold stage that follows it routes the
-flagged net again.
+The extracted balance stage's first session stopped at DRT-1231 on ``net27217``, and the recipe ran it again
+with that net noted (the loop fixed in the Makefile above); the second session was running at this record's
+commit. The hold stage that follows it routes the flagged net again.
