@@ -214,3 +214,9 @@ the balance, SS alone, setup is -63.3 ps (240 failing endpoints; top-route-20's 
 The extracted balance stage's first session stopped at DRT-1231 on ``net27217``, and the recipe ran it again
 with that net noted (the loop fixed in the Makefile above); the second session was running at this record's
 commit. The hold stage that follows it routes the flagged net again.
+
+The second balance session ended with the same 2 markers. The hold stage then, on the balance extracted again
+(SS and FF loaded): setup -36.6 ps and hold -69.8 ps before; repair_design and sizing to -6.0 ps; the buffering
+pass to +11.8 ps with no RSZ-0074; the delay chains served 1,743 and 7 endpoints (14 left short by setup), to
+setup -4.7 ps and hold -13.7 ps; 15,717 nets to route again, whose incremental route was running at this
+record's commit. These are the stage's own figures before its routes; the final database is not yet made.
