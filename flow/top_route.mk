@@ -37,6 +37,8 @@ TOP_CTS_SETTINGS = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(T
 # Repair and routing, with the slice flow's margins, fanout limit, adjustment and iterations
 # TOP_REPAIR_TNS is the share of failing endpoints, in percent, whose setup is repaired beyond the worst.
 TOP_REPAIR_CORNERS := slow fast
+# The ECO after the hold stage times every corner that sign-off does
+TOP_ECO_CORNERS := slow typical fast
 TOP_REPAIR_TNS ?= 20
 # Hold buffers may add at most this share of the cells, in percent; and hold repair on the routed wires, which
 # a run with its route cut short may turn off (0)
@@ -210,14 +212,33 @@ $(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp
 	  [ $$status -eq 3 ] || exit $$status; \
 	done; exit 1
 
-top-route: $(TOP_BUILD)/6_3_hold.odb
+# ECO on the routed wires of the hold stage: sizing and hold buffers at every corner, and the nets of its route's
+# last violations routed again
+$(TOP_BUILD)/6_4_eco.stamp: $(TOP_BUILD)/6_3_hold.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ECO_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(TOP_REPAIR_TNS) \
+	  $(TOP_HOLD_BUFFER_PCT) $(TOP_HOLD_REPAIRS_PER_PASS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) \
+	  $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/eco.tcl flow/top/route_eco.tcl flow/top/route_resources.tcl \
+	  flow/top/rows.tcl flow/scripts/extract.tcl
+
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_4_eco.stamp
+	@$(RUN) top_extract $(TOP_BUILD)/logs/6_4_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_3_hold.odb \
+	  STAGE_OUTPUT=$(TOP_BUILD)/6_3_hold.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@rm -f $(TOP_BUILD)/reports/route_eco_access_nets.txt; for attempt in 1 2 3 4 5; do status=0; \
+	  $(RUN) top_eco $(TOP_BUILD)/logs/6_4_2_eco.log env STAGE_INPUT=$(TOP_BUILD)/6_3_hold.odb \
+	    STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_3_hold.spef STAGE_CORNERS="$(TOP_ECO_CORNERS)" \
+	    ECO_DRC_REPORT=route_hold_drc.rpt $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	    $(TOP_OPENROAD) flow/top/eco.tcl || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; exit 1
+
+top-route: $(TOP_BUILD)/6_4_eco.odb
 
 # Fill and the final database, by the slice flow's script
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_3_hold.odb FORCE | $(TOP_BUILD)/reports
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_4_eco.odb FORCE | $(TOP_BUILD)/reports
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(FILL_CELLS)" $< flow/scripts/final.tcl $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
-	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_3_hold.odb STAGE_OUTPUT=$@ \
+	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_4_eco.odb STAGE_OUTPUT=$@ \
 	  $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/final.tcl
 	@scripts/vt_share.py $@ | tee $(TOP_BUILD)/reports/final_vt.txt
 
