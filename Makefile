@@ -214,7 +214,8 @@ slice-final: $(SLICE)/final.gds $(SLICE)/reports/final_timing.txt
 # Only slice-views writes them. They are no targets of their own, so that a level that reads them never starts
 # the slice flow.
 SLICE_VIEWS := $(SLICE)/views
-VIEW_ENV = STAGE_INPUT=$(SLICE)/$(VIEW_SOURCE).odb STAGE_SDC=$(SLICE_SDC) STAGE_REPORTS=$(SLICE)/reports SLICE_VIEWS=1
+VIEW_ENV = STAGE_INPUT=$(SLICE)/$(VIEW_SOURCE).odb STAGE_SDC=$(SLICE_SDC) STAGE_REPORTS=$(SLICE)/reports SLICE_VIEWS=1 \
+  VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS)
 
 slice-views: $(SLICE_VIEWS)/views.done
 
@@ -222,7 +223,7 @@ $(SLICE_VIEWS):
 	mkdir -p $@
 
 $(SLICE_VIEWS)/views.stamp: $(SLICE)/$(VIEW_SOURCE).odb FORCE | $(SLICE_VIEWS)
-	@$(STAMP) $@ "$(TOOL_VERSIONS) $(VIEW_SOURCE) $(VIEW_CORNERS) $(TT_LIBS) $(FF_LIBS) $(RCX_RULES) \
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(VIEW_SOURCE) $(VIEW_CORNERS) $(VIEW_INPUT_SLEW_PS) $(TT_LIBS) $(FF_LIBS) $(RCX_RULES) \
 	  $(ABSTRACT_SIGNAL_LAYERS) $(ABSTRACT_SUPPLY_LAYERS)" $< \
 	  $(SLICE_SDC) flow/scripts/views.tcl flow/scripts/abstract.py flow/scripts/constraints.tcl $(TCL_INPUTS) \
 	  $(OPENDB_INPUTS)

@@ -123,6 +123,9 @@ PICTURE_DETAIL := 0.5 0.45
 # (final), or with VIEW_SOURCE = 5_place from the placed one with ideal clocks, as a placement-stage view.
 VIEW_SOURCE ?= final
 VIEW_CORNERS := slow typical fast
+# Each data input is characterized at this slew for setup and at an ideal edge for hold, and carries it as its
+# max_transition, so that the top's repair and sign-off keep its nets within what the view covers.
+VIEW_INPUT_SLEW_PS := 100
 # The abstract is checked for signal pins on the pin layers and supply pins on the M6 straps alone.
 ABSTRACT_SIGNAL_LAYERS := $(PIN_LAYERS)
 ABSTRACT_SUPPLY_LAYERS := M6

@@ -43,6 +43,17 @@ if {$routed && $corner eq "slow"} {
   puts "views: wrote $views/$::env(DESIGN).v, .sdc and .spef"
 }
 
+# Characterize the data inputs at the slew that the view allows
+# Written with ideal input edges, the view let the top leave its long nets to the slices unbuffered: on the
+# third placement of top-route-20, 2,082 of 4,888 slice input pins saw more than 320 ps, up to 1.36 ns on a fill
+# bit that one leg register sends to three slices, and flat timing found a slice's fill path 115.8 ps worse than
+# the top had timed it against the view (checks-04). Setup arcs now take the limit and hold arcs an ideal edge,
+# and each data input carries the limit as its max_transition below.
+set input_slew $::env(VIEW_INPUT_SLEW_PS)
+set data_inputs [all_inputs -no_clocks]
+set_input_transition -max $input_slew $data_inputs
+set_input_transition -min 0 $data_inputs
+
 # Write the model
 # write_timing_model adds the clock's source latency to every arc, and the top brings its own.
 set_clock_latency -source 0 [all_clocks]
@@ -64,4 +75,16 @@ if {!$routed} {
   close $file
   puts "views: the placed view's clock tree paths set to 0, as with ideal clocks"
 }
+
+# Give each data input the limit as its max_transition
+# The clock input keeps none: its slew is the top's clock tree's, held by the clock slew limit.
+set file [open $::env(STAGE_OUTPUT)]
+set text [read $file]
+close $file
+set limited [regsub -all {(\n(\s*)direction : input;)(?!\s*clock : true;)} $text \
+  "\\1\n\\2max_transition : $input_slew;" text]
+set file [open $::env(STAGE_OUTPUT) w]
+puts -nonewline $file $text
+close $file
+puts "views: $limited input pins and buses limited to $input_slew ps"
 puts "views: wrote the $corner view from $::env(VIEW_SOURCE) to $::env(STAGE_OUTPUT)"
