@@ -37,11 +37,8 @@ TOP_CTS_SETTINGS = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(T
 # Repair and routing, with the slice flow's margins, fanout limit, adjustment and iterations
 # TOP_REPAIR_TNS is the share of failing endpoints, in percent, whose setup is repaired beyond the worst.
 TOP_REPAIR_CORNERS := slow fast
-# The ECO after the hold stage times every corner that sign-off does, splits clock leaves over this slew at TT
-# (sign-off's limit is 60 ps), and repeats nets over the slew limit at most this far apart
+# The ECO after the hold stage times every corner that sign-off does
 TOP_ECO_CORNERS := slow typical fast
-TOP_ECO_CLOCK_SLEW_PS := 55
-TOP_ECO_REPEATER_UM := 100
 TOP_REPAIR_TNS ?= 20
 # Hold buffers may add at most this share of the cells, in percent; and hold repair on the routed wires, which
 # a run with its route cut short may turn off (0)
@@ -215,42 +212,33 @@ $(TOP_BUILD)/6_3_hold.odb: $(TOP_BUILD)/6_3_hold.stamp
 	  [ $$status -eq 3 ] || exit $$status; \
 	done; exit 1
 
-# ECO rounds on the routed wires: sizing and hold buffers at every corner, and the nets of the last route's
-# violations routed again. Each round reads the wires that the round before it routed: on the third placement
-# the first round's estimate met setup and hold at every corner, and its routed wires then missed by 11.5 ps
-# (setup, hold chains on fill inputs) and 22.4 ps (hold, SS) at 10 endpoints (top-route-21).
-TOP_ECO_SETTINGS = $(TOOL_VERSIONS) $(DONT_USE) $(TOP_ECO_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(TOP_REPAIR_TNS) \
-  $(TOP_HOLD_BUFFER_PCT) $(TOP_HOLD_REPAIRS_PER_PASS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) \
-  $(RCX_RULES) $(TOP_ECO_CLOCK_SLEW_PS) $(TOP_ECO_REPEATER_UM)
-# $(1): the round's database, $(2): its input, $(3): the input's route report, $(4): the round's log prefix
-define TOP_ECO_ROUND
-$$(TOP_BUILD)/$(1).stamp: $$(TOP_BUILD)/$(2).odb FORCE
-	@$$(STAMP) $$@ "$$(TOP_ECO_SETTINGS)" $$< $$(TOP_ROUTE_INPUTS) flow/top/eco.tcl flow/top/route_eco.tcl flow/top/route_resources.tcl \
+# ECO on the routed wires of the hold stage: sizing and hold buffers at every corner, and the nets of its route's
+# last violations routed again
+$(TOP_BUILD)/6_4_eco.stamp: $(TOP_BUILD)/6_3_hold.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ECO_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(TOP_REPAIR_TNS) \
+	  $(TOP_HOLD_BUFFER_PCT) $(TOP_HOLD_REPAIRS_PER_PASS) $(TOP_ROUTE_SETTINGS) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) \
+	  $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/eco.tcl flow/top/route_eco.tcl flow/top/route_resources.tcl \
 	  flow/top/rows.tcl flow/scripts/extract.tcl
 
-$$(TOP_BUILD)/$(1).odb: $$(TOP_BUILD)/$(1).stamp
-	@$$(RUN) top_extract $$(TOP_BUILD)/logs/$(4)_1_extract.log env STAGE_INPUT=$$(TOP_BUILD)/$(2).odb \
-	  STAGE_OUTPUT=$$(TOP_BUILD)/$(2).spef $$(TOP_ROUTE_ENV) $$(TOP_OPENROAD) flow/scripts/extract.tcl
-	@rm -f $$(TOP_BUILD)/reports/route_eco_access_nets.txt; for attempt in 1 2 3 4 5; do status=0; \
-	  $$(RUN) top_eco $$(TOP_BUILD)/logs/$(4)_2_eco.log env STAGE_INPUT=$$(TOP_BUILD)/$(2).odb \
-	    STAGE_OUTPUT=$$@ STAGE_SPEF=$$(TOP_BUILD)/$(2).spef STAGE_CORNERS="$$(TOP_ECO_CORNERS)" \
-	    ECO_DRC_REPORT=$(3) ECO_CLOCK_SLEW_PS=$$(TOP_ECO_CLOCK_SLEW_PS) ECO_REPEATER_UM=$$(TOP_ECO_REPEATER_UM) \
-	    $$(TOP_ROUTE_ENV) ROUTE_THREADS=$$(TOP_ROUTE_THREADS) \
-	    $$(TOP_OPENROAD) flow/top/eco.tcl || status=$$$$?; \
-	  [ $$$$status -eq 3 ] || exit $$$$status; \
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_4_eco.stamp
+	@$(RUN) top_extract $(TOP_BUILD)/logs/6_4_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_3_hold.odb \
+	  STAGE_OUTPUT=$(TOP_BUILD)/6_3_hold.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@rm -f $(TOP_BUILD)/reports/route_eco_access_nets.txt; for attempt in 1 2 3 4 5; do status=0; \
+	  $(RUN) top_eco $(TOP_BUILD)/logs/6_4_2_eco.log env STAGE_INPUT=$(TOP_BUILD)/6_3_hold.odb \
+	    STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_3_hold.spef STAGE_CORNERS="$(TOP_ECO_CORNERS)" \
+	    ECO_DRC_REPORT=route_hold_drc.rpt $(TOP_ROUTE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	    $(TOP_OPENROAD) flow/top/eco.tcl || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
 	done; exit 1
-endef
-$(eval $(call TOP_ECO_ROUND,6_4_eco,6_3_hold,route_hold_drc.rpt,6_4))
-$(eval $(call TOP_ECO_ROUND,6_5_eco,6_4_eco,route_eco_drc.rpt,6_5))
 
-top-route: $(TOP_BUILD)/6_5_eco.odb
+top-route: $(TOP_BUILD)/6_4_eco.odb
 
 # Fill and the final database, by the slice flow's script
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_5_eco.odb FORCE | $(TOP_BUILD)/reports
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_4_eco.odb FORCE | $(TOP_BUILD)/reports
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(FILL_CELLS)" $< flow/scripts/final.tcl $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
-	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_5_eco.odb STAGE_OUTPUT=$@ \
+	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_4_eco.odb STAGE_OUTPUT=$@ \
 	  $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/final.tcl
 	@scripts/vt_share.py $@ | tee $(TOP_BUILD)/reports/final_vt.txt
 

@@ -1,9 +1,8 @@
 # ECO on the routed top: the last timing misses and route violations after the hold stage
 # The hold stage changes about 2,300 cells and routes some 15,000 nets again, and its incremental route can end
 # with violations that its last rounds no longer move (100 to 130 on M6 and M7 after 22 rounds, top-route-21).
-# This stage times the routed wires at every corner, splits the clock leaves and repeats the nets that break the
-# slew limits, repairs what misses by sizing and hold buffers, and routes again the changed nets and those that
-# the last route left in violation, with every other wire in place.
+# This stage times the routed wires at every corner, repairs what misses by sizing and hold buffers alone, and
+# routes again the nets that the hold stage's route left in violation, with every other wire in place.
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
@@ -54,84 +53,6 @@ set before [eco_cells]
 source [file dirname [info script]]/route_resources.tcl
 global_route -start_incremental
 eco_start_legalizer
-
-# Split the clock leaves whose registers see more than the clock slew limit at TT
-# Sign-off holds every clock pin to 60 ps at TT. On the routed wires of the third placement's first round, 21
-# register clock pins on six leaves of 7 to 16 registers read 75 to 179 ps (top-signoff-04). Each such leaf gets a
-# copy of its buffer on the same input, beside the half of its registers that lies further from it, and the copy
-# drives that half: both halves keep one buffer stage, so that their insertion delay stays close.
-proc eco_split_clock_leaves {limit} {
-  global block
-  array set keys {-corner typical}
-  set scenes [sta::parse_scenes_or_all keys]
-  set split {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    set master [$buffer getMaster]
-    if {![string match BUF* [$master getName]]} continue
-    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $sinks] < 2} continue
-    set worst 0
-    foreach iterm $sinks {
-      foreach vertex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] {
-        foreach edge {rise fall} {
-          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
-        }
-      }
-    }
-    if {$worst <= $limit} continue
-    lassign [$buffer getLocation] bx by
-    set far [lsort -real -decreasing -index 0 [lmap iterm $sinks {
-      set box [$iterm getBBox]
-      list [expr {abs([$box xCenter] - $bx) + abs([$box yCenter] - $by)}] $iterm
-    }]]
-    set moved [lmap entry [lrange $far 0 [expr {[llength $far] / 2 - 1}]] { lindex $entry 1 }]
-    set name [$buffer getName]_split
-    set copy [odb::dbInst_create $block $master $name]
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $moved { [$iterm getBBox] xCenter }]] / [llength $moved])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $moved { [$iterm getBBox] yCenter }]] / [llength $moved])}]
-    $copy setLocation {*}[nearest_row_point $x $y [$master getWidth]]
-    $copy setPlacementStatus PLACED
-    puts [format "eco: clock leaf %s split, %.1f ps at TT, %d of its %d registers to %s" [$net getName] $worst \
-      [llength $moved] [llength $sinks] $name]
-    lappend split $net
-  }
-  return $split
-}
-if {"typical" in $::env(STAGE_CORNERS)} {
-  index_rows
-  lappend flagged {*}[eco_split_clock_leaves $::env(ECO_CLOCK_SLEW_PS)]
-}
-
-# Repeat the nets over the slew limit on the extracted wires
-# repair_design times estimated wires only, and the hold stage's run of it on the extracted wires repaired almost
-# nothing (EST-0027): sign-off then found 278 pins over 320 ps at SS on the first round's wires, 1.0 to 1.9 times
-# (median 1.35) what the global routes' estimate gave them (top-signoff-04). Each net over the limit on the
-# extracted wires is repaired alone, with repeaters no further apart than ECO_REPEATER_UM.
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
-set slew_nets {}
-foreach {whole pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
-  set net [get_nets -of_objects [get_pins $pin]]
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-  dict set slew_nets [get_full_name $net] $net
-}
-dict for {name net} $slew_nets {
-  rsz::repair_net_cmd $net [sta::distance_ui_sta $::env(ECO_REPEATER_UM)] 0 0
-}
-puts "eco: [dict size $slew_nets] nets over the slew limit repaired one at a time"
 
 # Repair setup by sizing alone, and hold with buffers on the short paths
 # Sizing changes no net, and a hold buffer adds one beside its endpoint, so the changes stay local. A repair that
