@@ -89,3 +89,24 @@ slice at its tap: s2/s3/s4, s3/s4, s6/s7), and the worst run 270 um on the lower
 edge. The slice's timing view had no input slew and no limit, so neither the top's repair nor sign-off saw them,
 and flat timing did (checks-04, -115.8 ps into s4). The fix is in the views (characterized at 100 ps, with 100 ps
 as each data input's max_transition); it changes the top from synthesis and is being built apart.
+
+A second ECO round, tried by hand
+---------------------------------
+
+Commit 8dc9efa added a second round to the flow that split each clock leaf over 55 ps at TT with a copy of its
+buffer and repaired each net over the slew limit on the extracted wires alone (``rsz::repair_net_cmd``, repeaters
+at most 100 um apart). Run by hand on this record's first-round database (its extracted wires, SS, TT and FF,
+eight routing threads):
+
+.. code-block:: text
+
+   eco: before: slow setup -11.2 ps, hold -22.7 ps; typical -14.9 ps hold; fast -16.9 ps hold
+   eco: 35 clock leaves split (55.3 to 134.4 ps at TT in this session)
+   eco: 272 nets over the slew limit repaired one at a time
+   eco: after repair: slow setup -17.8 ps, hold 10.9 ps; typical hold 13.0 ps; fast hold 10.0 ps
+   eco: moved 2090 new or resized cells from blocked ground, 51.1 um on average
+   eco: 4898 cells added or resized, 15799 cells on and beside them, 20551 nets to route again
+
+The repair had put repeaters along wires that cross the slices, and the legalizer moved them to the nearest rows.
+The incremental global route then printed nothing in 90 minutes and was stopped. The round was taken out of the
+flow again; a repair of the extracted slews has to keep its repeaters off the slices.
