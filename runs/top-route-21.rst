@@ -76,9 +76,9 @@ The hold stage runs repair_design after reading the extracted wires, but repair_
 only: with SPEF it warned EST-0027, fell back to wire load models, and inserted 36 buffers in the first 19,000
 nets. Sign-off found 278 pins over the slew limit. On these pins the global routes' estimate gives 1.0 to 1.9
 times less slew (median 1.35, one net 30 times, read in a session of the ECO's database with
-``estimate_parasitics -global_routing``). The ECO stage now repairs each net that breaks the limit on the
-extracted wires alone (``rsz::repair_net_cmd``, repeaters at most 100 um apart): on this database that gave 566
-cells on 273 nets in a trial session, not yet routed.
+``estimate_parasitics -global_routing``). A repair of each net that breaks the
+limit on the extracted wires alone (``rsz::repair_net_cmd``, repeaters at most 100 um apart) gave 566 cells on
+273 nets in a trial session on this database; in a whole round it did not finish (below).
 
 Slice input slews
 -----------------
