@@ -48,6 +48,19 @@ TOP_HOLD_BUFFER_PCT := 30
 # a pass, so hold repair on routes stays slow either way.
 TOP_HOLD_REPAIRS_PER_PASS := 20
 TOP_ROUTE_HOLD_REPAIR := 1
+# The second ECO (flow/top/eco_limits.tcl): sign-off's slew limit at SS and the margin that its sizing aims
+# under it, the clock slew limit at TT with 5 ps of margin, the widest gap between a clock net's sinks that splits it
+# there, the reach of a register to a leaf, the distance beyond which a clock root goes back to its port, and the
+# buffer that takes a delay cell's place on a setup miss (all in ps or um)
+TOP_ECO_SLEW_LIMIT := 320
+TOP_ECO_SLEW_TARGET := 290
+TOP_ECO_CLOCK_SLEW := 55
+TOP_ECO_CLOCK_GAP := 20
+TOP_ECO_LEAF := 30
+TOP_ECO_ROOT := 10
+TOP_ECO_SETUP_BUFFER := BUFx2_ASAP7_75t_R
+TOP_ECO_LIMIT_SETTINGS = $(TOP_ECO_SLEW_LIMIT) $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_GAP) \
+	$(TOP_ECO_LEAF) $(TOP_ECO_ROOT) $(TOP_ECO_SETUP_BUFFER)
 # Hold delay chains on the routed top: each cell with its delay at FF and at SS in ps, the longest first, and the
 # rounds. The delays are the Liberty's at light load, rounded down at FF and up at SS, so that a chain errs toward
 # hold met and setup kept (HB4xp67 34 to 41 ps at FF and 67 to 83 ps at SS, BUFx2 13 to 19 and 24 to 39). HB4xp67
@@ -231,14 +244,35 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_4_eco.stamp
 	  [ $$status -eq 3 ] || exit $$status; \
 	done; exit 1
 
-top-route: $(TOP_BUILD)/6_4_eco.odb
+# Second ECO on the first one's routed wires: slew misses, clock roots, registers on inner clock nets, clock nets
+# over the limit and delay cells on setup misses, each change timed again, and the changed nets routed
+$(TOP_BUILD)/6_5_limits.stamp: $(TOP_BUILD)/6_4_eco.odb FORCE
+	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(TOP_ECO_CORNERS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(TOP_REPAIR_TNS) \
+	  $(TOP_HOLD_BUFFER_PCT) $(TOP_HOLD_REPAIRS_PER_PASS) $(TOP_ECO_LIMIT_SETTINGS) $(TOP_ROUTE_SETTINGS) \
+	  $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) $(RCX_RULES)" $< $(TOP_ROUTE_INPUTS) flow/top/eco_limits.tcl \
+	  flow/top/route_eco.tcl flow/top/route_resources.tcl flow/top/rows.tcl flow/scripts/extract.tcl
+
+$(TOP_BUILD)/6_5_limits.odb: $(TOP_BUILD)/6_5_limits.stamp
+	@$(RUN) top_extract $(TOP_BUILD)/logs/6_5_1_extract.log env STAGE_INPUT=$(TOP_BUILD)/6_4_eco.odb \
+	  STAGE_OUTPUT=$(TOP_BUILD)/6_4_eco.spef $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/extract.tcl
+	@rm -f $(TOP_BUILD)/reports/route_limits_access_nets.txt; for attempt in 1 2 3 4 5; do status=0; \
+	  $(RUN) top_eco_limits $(TOP_BUILD)/logs/6_5_2_limits.log env STAGE_INPUT=$(TOP_BUILD)/6_4_eco.odb \
+	    STAGE_OUTPUT=$@ STAGE_SPEF=$(TOP_BUILD)/6_4_eco.spef STAGE_CORNERS="$(TOP_ECO_CORNERS)" \
+	    ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_TARGET_PS=$(TOP_ECO_SLEW_TARGET) \
+	    ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_GAP_UM=$(TOP_ECO_CLOCK_GAP) ECO_LEAF_UM=$(TOP_ECO_LEAF) \
+	    ECO_ROOT_UM=$(TOP_ECO_ROOT) ECO_SETUP_BUFFER=$(TOP_ECO_SETUP_BUFFER) $(TOP_ROUTE_ENV) \
+	    ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top/eco_limits.tcl || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; exit 1
+
+top-route: $(TOP_BUILD)/6_5_limits.odb
 
 # Fill and the final database, by the slice flow's script
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_4_eco.odb FORCE | $(TOP_BUILD)/reports
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/6_5_limits.odb FORCE | $(TOP_BUILD)/reports
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(FILL_CELLS)" $< flow/scripts/final.tcl $(TOP_SLICE_VIEW_LIBS) $(TCL_INPUTS)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
-	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_4_eco.odb STAGE_OUTPUT=$@ \
+	@$(RUN) top_final $(TOP_BUILD)/logs/7_1_final.log env STAGE_INPUT=$(TOP_BUILD)/6_5_limits.odb STAGE_OUTPUT=$@ \
 	  $(TOP_ROUTE_ENV) $(TOP_OPENROAD) flow/scripts/final.tcl
 	@scripts/vt_share.py $@ | tee $(TOP_BUILD)/reports/final_vt.txt
 
