@@ -2,9 +2,10 @@
 # Sign-off of the first ECO's database (top-signoff-05, run top-route-22) left three kinds of miss, each small in
 # count and each with a cause that sizing and hold buffers cannot reach:
 # - 87 signal pins over the 320 ps slew limit at SS. Most are the inputs of cells 130 um from a BUFx2 or BUFx3
-#   repeater that repair_design sized on estimated wires (EST-0027); the rest are fill bits that the detailed
-#   route took down the 6 um gap between s1 and s2 on M3 instead of over s1 on M7, and hclk's port, whose root
-#   buffer the tree builder moved 157 um from the pin to the root of its H-tree.
+#   repeater that repair_design sized on estimated wires (EST-0027); the rest are fill bits that the global
+#   route took down the 6 um gap between s1 and s2 on M3 instead of over s1 on M7 (closed in the global route by
+#   flow/top/route_resources.tcl since; an ECO cannot move them: its incremental route keeps their guides), and
+#   hclk's port, whose root buffer the tree builder moved 157 um from the pin to the root of its H-tree.
 # - 8 register clock pins over 60 ps at TT: one hclk register hung on a level-one net that runs 133 um to its
 #   far leaves, and seven clk registers on two leaves that span 106 um.
 # - 6 request bits into the dispatch buffer missing setup by up to 36.5 ps through a hold delay cell of 200 ps,
@@ -116,28 +117,6 @@ set before [eco_cells]
 set changed {}
 source [file dirname [info script]]/route_resources.tcl
 
-# Keep the fill bits off the gaps between the long leg's slices
-# The bus drops over s1 on M7, the only layer that the top may route over a slice. In top-route-22 the detailed
-# route took 20 fill bits down the 6 um gap between s1 and s2 on M3 instead: 130 um of M3 and 30 fF, where a bit
-# over s1 on M7 has 15 fF, and 337 to 424 ps of slew at the input buffer, driven from outside by one BUFx2. The
-# gap has no rows, so no repeater fits there. While this stage routes, M2 to M6 in every gap between two slices
-# side by side carry no new wire.
-set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set gaps 0
-foreach left $slices {
-  foreach right $slices {
-    set a [$left getBBox]
-    set b [$right getBBox]
-    set gap [expr {[$b xMin] - [$a xMax]}]
-    if {$gap <= 0 || $gap > 12 * $units || [$a yMin] != [$b yMin]} continue
-    set area [lmap value [list [$a xMax] [$a yMin] [$b xMin] [$a yMax]] { expr {double($value) / $units} }]
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-    }
-    incr gaps
-  }
-}
-puts "eco_limits: M2 to M6 closed to new wires in $gaps gaps between slices"
 global_route -start_incremental
 eco_start_legalizer
 index_rows

@@ -49,4 +49,20 @@ foreach inst [$block getInsts] {
   }
   set_global_routing_region_adjustment [lmap value [list [$box xMin] [lindex $m6 0] [$box xMax] [lindex $m6 1]] \
     { expr {$value / double($units)} }] -layer M6 -adjustment 1.0
+
+  # Close the gap to the slice beside it as well
+  # The gaps between the long leg's slices (6 um) have no rows, and the router ran long vertical nets down them
+  # on M3 and M5 instead of over the slices on M7: 20 fill bits took 130 um of M3 down the gap between s1 and s2,
+  # 30 fF and 4.6 kohm against 15 fF and 1.8 kohm on M7, and 337 to 424 ps of slew at their input buffers
+  # against the 320 ps limit (sign-off run of top-route-22). Only the pin band stays open, as over the slices.
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    set gap [expr {[$other_box xMin] - [$box xMax]}]
+    if {$gap <= 0 || $gap > 12 * $units || [$other_box yMin] != [$box yMin]} continue
+    set gap_region [lmap value [list [$box xMax] $low [$other_box xMin] $high] { expr {$value / double($units)} }]
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment $gap_region -layer $layer -adjustment 1.0
+    }
+  }
 }
