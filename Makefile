@@ -306,9 +306,9 @@ include flow/power.mk
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEPS := signoff-slice signoff-top check-scan-shift-slice check-scan-shift-top check-reset-x flat-timing \
-  clock-skew flat-ir ir-maps activity-map check-floorplan-final vt-share-final
+  clock-skew flat-ir ir-maps activity-map check-floorplan-final vt-share-final handoff
 .PHONY: signoff signoff-slice signoff-top check-scan-shift-slice check-scan-shift-top check-floorplan-final \
-  vt-share-final
+  vt-share-final handoff
 
 signoff:
 	@failed=""; \
@@ -346,3 +346,25 @@ include flow/checks.mk
 unit-sizes: $(TOP_STAND_INS)
 	@env DESIGN=steppe_tfu RTL_FILES="$(TOP_RTL_FILES)" SYNTH_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS) $(TOP_SLICE_LIB)" \
 	  SYNTH_DELAY_PS=$(TOP_SYNTH_DELAY_PS) scripts/unit_sizes.py --work build/unit_sizes --update doc/specification.rst
+
+# Hand-off: every view of both levels in one folder
+# Each level's abstract, GDS, netlist, SPEF and one Liberty view a corner come from its views folder; the
+# constraints of each sign-off mode are written from the routed database; a list gives each file's size and
+# SHA-256 and the commit.
+HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+handoff: slice-views top-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tfu_slice $(HANDOFF)/steppe_tfu
+	@cp $(addprefix $(SLICE_VIEWS)/tfu_slice,.lef .gds .v .spef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/tfu_slice/
+	@cp $(addprefix $(TOP_VIEWS)/steppe_tfu,.lef .gds .v .spef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/steppe_tfu/
+	@for mode in $(HANDOFF_MODES); do \
+	  $(RUN) handoff_slice_$$mode $(SLICE)/logs/handoff_sdc_$$mode.log env $(SLICE_STAGE_ENV) \
+	    STAGE_INPUT=$(SLICE)/final.odb STAGE_CORNERS=slow SIGNOFF_MODE=$$mode \
+	    STAGE_OUTPUT=$(HANDOFF)/tfu_slice/tfu_slice_$$mode.sdc $(OPENROAD) flow/scripts/handoff_sdc.tcl || exit 1; \
+	  $(RUN) handoff_top_$$mode $(TOP_BUILD)/logs/handoff_sdc_$$mode.log env $(TOP_ROUTE_ENV) \
+	    STAGE_INPUT=$(TOP_BUILD)/final.odb STAGE_CORNERS=slow SIGNOFF_MODE=$$mode \
+	    STAGE_OUTPUT=$(HANDOFF)/steppe_tfu/steppe_tfu_$$mode.sdc $(TOP_OPENROAD) flow/scripts/handoff_sdc.tcl || exit 1; \
+	done
+	@scripts/handoff_list.py $(HANDOFF) $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo -modified) \
+	  > $(HANDOFF)/files.txt
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/files.txt) - 2)) files in $(HANDOFF), listed in $(HANDOFF)/files.txt"

@@ -51,8 +51,31 @@ def clearance(layer, size):
     return pitch * max(1, -(-spacing // pitch))
 
 
+def outside(block):
+    """Returns the rectangles of the die's bounding box outside its outline, in dbu: the top's notch."""
+    # write_abstract_lef covers the whole bounding box, and the top's L leaves the texture L1 its notch.
+    polygon = block.getDieAreaPolygon()
+    if polygon.isRect():
+        return []
+    points = [(point.x(), point.y()) for point in polygon.getPoints()]
+    edges = list(zip(points, points[1:] + points[:1]))
+
+    def inside(x, y):
+        crossings = 0
+        for (x0, y0), (x1, y1) in edges:
+            if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+                crossings += 1
+        return crossings % 2 == 1
+
+    xs = sorted({x for x, _ in points})
+    ys = sorted({y for _, y in points})
+    return [(x0, y0, x1, y1) for x0, x1 in zip(xs, xs[1:]) for y0, y1 in zip(ys, ys[1:])
+            if not inside((x0 + x1) / 2, (y0 + y1) / 2)]
+
+
 def open_obstructions(text, block, pins):
-    """Clears each pin of its layer's cover obstruction, so that the next level reaches it."""
+    """Clears each pin of its layer's cover obstruction, so that the next level reaches it, and clears the area
+    outside the die's outline on every layer."""
     tech = block.getTech()
     units = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -60,6 +83,10 @@ def open_obstructions(text, block, pins):
     section = re.search(r"^  OBS\n(.*?)^  END\n", text, re.S | re.M)
     if section is None:
         fail(STAGE, "the abstract has no obstructions")
+    notch = outside(block)
+    if notch:
+        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in notch) / units ** 2
+        log(STAGE, f"{len(notch)} rectangles outside the outline left open on every layer, {area:.0f} um2")
     lines = []
     for layer, body in re.findall(r"^    LAYER (\S+) ;\n((?:     RECT .*\n)+)", section.group(1), re.M):
         covers = [tuple(round(float(value) * units) for value in rect.split())
@@ -70,6 +97,8 @@ def open_obstructions(text, block, pins):
             covers = [rect for cover in covers for rect in subtract(cover, holes)]
             log(STAGE, f"{layer}: {len(pins[layer])} pins cleared by {microns(block, space):.3f} um, "
                 f"{len(covers)} obstruction rectangles")
+        if notch:
+            covers = [rect for cover in covers for rect in subtract(cover, notch)]
         lines.append(f"    LAYER {layer} ;\n")
         for rect in covers:
             lines.append("     RECT  " + " ".join(f"{microns(block, value):.3f}" for value in rect) + " ;\n")
