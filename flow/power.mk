@@ -12,6 +12,12 @@ POWER_THREADS ?= 4
 # The pictures need the klayout module
 POWER_PYTHON ?= $(PYTHON_EXE)
 
+# Each map's limit in its title, in mV of the 0.70 V supply: the specification's IR budget gives the slice 0.5%
+# and the top 1.9% at the virus power, and the flat block 3% at 1.25 times it
+POWER_LIMIT_SLICE_MV := 3.5
+POWER_LIMIT_TOP_MV := 13.3
+POWER_LIMIT_FLAT_MV := 21.0
+
 POWER_FLAT = $(POWER_BUILD)/flat
 POWER_MAPS = $(POWER_BUILD)/maps
 POWER_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
@@ -32,13 +38,13 @@ ir-maps:
 	for net in VDD VSS; do \
 	  $(POWER_PYTHON) scripts/flat_ir/ir_map.py --net $$net --voltage $(POWER_SLICE_RUN)/ir/$$net.voltage.csv \
 	    --def $(POWER_SLICE_RUN)/layout/final.def --out $(POWER_MAPS)/slice_$$net.png \
-	    --title "$$net drop, slice alone, run $(notdir $(POWER_SLICE_RUN))" || status=1; \
+	    --title "$$net drop, slice alone, run $(notdir $(POWER_SLICE_RUN)), limit $(POWER_LIMIT_SLICE_MV) mV" || status=1; \
 	  $(POWER_PYTHON) scripts/flat_ir/ir_map.py --net $$net --voltage $(POWER_TOP_RUN)/ir/$$net.voltage.csv \
 	    --def $(POWER_TOP_RUN)/layout/final.def --block-def $(POWER_SLICE_RUN)/layout/final.def \
-	    --out $(POWER_MAPS)/top_$$net.png --title "$$net drop, top alone, run $(notdir $(POWER_TOP_RUN))" || status=1; \
+	    --out $(POWER_MAPS)/top_$$net.png --title "$$net drop, top alone, run $(notdir $(POWER_TOP_RUN)), limit $(POWER_LIMIT_TOP_MV) mV" || status=1; \
 	  $(POWER_PYTHON) scripts/flat_ir/ir_map.py --net $$net --voltage $(POWER_FLAT)/$$net.voltage.csv \
 	    --outline $(POWER_FLAT)/outline.txt --out $(POWER_MAPS)/flat_$$net.png \
-	    --title "$$net drop, flat at 1.25 x runs $(notdir $(POWER_SLICE_RUN)) and $(notdir $(POWER_TOP_RUN))" || status=1; \
+	    --title "$$net drop, flat at 1.25 x runs $(notdir $(POWER_SLICE_RUN)) and $(notdir $(POWER_TOP_RUN)), limit $(POWER_LIMIT_FLAT_MV) mV" || status=1; \
 	done; \
 	exit $$status
 
