@@ -457,7 +457,11 @@ Views
 
 ``make slice-views`` writes the slice's views into build/slice/views from its routed database, and ``make
 top-views`` writes the top's into build/top/views after ``make top-final``. Each timing view is written in a
-session with that corner alone, from the functional constraints without their input drivers.
+session with that corner alone, from the functional constraints without their input drivers. ``make handoff``
+(the last step of ``make signoff``) gathers both levels' views into build/handoff/tfu_slice and
+build/handoff/steppe_tfu, adds each level's constraints in both sign-off modes, ``NAME_func.sdc`` and
+``NAME_shift.sdc``, written from its routed database, and lists every file with its size, SHA-256 and the commit
+in build/handoff/files.txt. It fails if a level lacks any of the views below.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +472,8 @@ session with that corner alone, from the functional constraints without their in
    * - Abstract (LEF)
      - ``tfu_slice.lef``: outline, 764 signal pins, VDD and VSS on M6 straps, M1 to M6 covered by obstructions
        with each pin cleared by the spacing that the router needs
-     - ``steppe_tfu.lef``: the pins, and every layer that the top uses covered by obstructions with each pin
-       cleared
+     - ``steppe_tfu.lef``: the pins, and every layer that the top uses covered by obstructions over the L alone,
+       with each pin cleared; the notch is free on every layer
    * - Liberty
      - ``tfu_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``steppe_tfu_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -480,8 +484,10 @@ session with that corner alone, from the functional constraints without their in
      - ``tfu_slice.spef``
      - ``steppe_tfu.spef``
    * - Constraints
-     - ``tfu_slice.sdc``, functional mode
-     - ``steppe_tfu.sdc``, functional mode
+     - ``tfu_slice.sdc``, functional mode; in the hand-off folder ``tfu_slice_func.sdc`` and
+       ``tfu_slice_shift.sdc``
+     - ``steppe_tfu.sdc``, functional mode; in the hand-off folder ``steppe_tfu_func.sdc`` and
+       ``steppe_tfu_shift.sdc``
    * - Layout
      - ``tfu_slice.gds``
      - ``steppe_tfu.gds``, with the slice's GDS merged into its eight copies
@@ -492,26 +498,27 @@ arcs include it. The memories have only a typical timing view, derated by 10% ei
 every arc through a memory is an estimate. The parasitics come from one extraction with the kit's rules, which
 serve every corner.
 
-The hand-off constraints hold the functional mode, with each port delay referred to the clock pin of a register
-at the mean arrival. The shift mode is in the source constraints, flow/constraints/steppe_tfu.sdc and
-flow/constraints/tfu_slice.sdc, which give either mode by ``SIGNOFF_MODE`` (``func`` or ``shift``). They find
-that reference register with the ``at_mean_arrival`` procedure of the sign-off command's sdc.tcl, which must be
-readable where you run them. With ``SIGNOFF_MODE`` unset, the top's file gives the flow's own mode, which leaves
+The hand-off constraints refer each port delay to the clock pin of a register at the mean arrival, resolved on
+the routed database, so they need nothing beyond the netlist. The source constraints,
+flow/constraints/steppe_tfu.sdc and flow/constraints/tfu_slice.sdc, give either mode by ``SIGNOFF_MODE``
+(``func`` or ``shift``) and find that reference register with the ``at_mean_arrival`` procedure of the sign-off
+command's sdc.tcl, which must be readable where you run them. The shift mode leaves the functional endpoints
+unconstrained (8,292 at the top), as scan shift only moves the chains. With ``SIGNOFF_MODE`` unset, the top's file gives the flow's own mode, which leaves
 ``scan_en`` free and is not meant for integration.
 
 To place the block, read ``steppe_tfu.lef`` and ``steppe_tfu_*.lib``, or for a flat analysis read
 ``steppe_tfu.v`` with ``tfu_slice.v`` and each level's SPEF (the slice's under each instance
-``g_slice[N].u_slice``). A LEF macro has a rectangular size, so the top's abstract gives the L's bounding box.
-No run has read it back at the next level, so check that its obstructions leave the notch free before you place
-the L1 there. The memories have an abstract and no layout, so their cells are empty in both GDS files.
+``g_slice[N].u_slice``). A LEF macro has a rectangular size, so the top's abstract gives the L's bounding box,
+and its obstructions cover the L alone: the notch (560.4 x 428.5 um above the long leg) has no obstruction on any
+layer. No run has yet read the abstract back at the next level. The memories have an abstract and no layout, so their cells are empty in both GDS files.
 
 Known limits
 ------------
 
-The slice is signed off (SIGNOFF PASS, runs signoff-05 and signoff-06). The top is not. Its last whole sign-off
-run, top-signoff-03 on the route of top-route-19, ended in SIGNOFF FAIL with routing, DRC and LVS passing.
-top-route-20 has since changed the RTL in two places, the grid and the flow; its figures are in its record.
-signoff/pending lists every open check with its figure. In detail:
+The slice is signed off (SIGNOFF PASS, runs signoff-05 to signoff-08; signoff-08 from an empty build folder). The
+top is not. Its latest whole sign-off run, top-signoff-06 on top-route-23, ended in SIGNOFF FAIL with 26 groups
+passing, routing, DRC, LVS, IR and the clocks among them, and setup and signal slew open. signoff/pending lists
+every open check with its figure. In detail:
 
 .. list-table::
    :header-rows: 1
@@ -520,37 +527,32 @@ signoff/pending lists every open check with its figure. In detail:
      - State
      - Run
    * - Top routing
-     - Clean in top-route-19 (0 violations after 22 iterations). top-route-20's detailed route ended with one
-       M6 short between a fill bit and a VDD pin of s5, which its hold stage routes again.
-     - top-route-19, top-route-20
+     - Clean: the command's routing, DRC and LVS groups pass on the final database.
+     - top-signoff-06
    * - Top timing
-     - Setup -105.2 ps at SS and -16.1 ps at TT in top-signoff-03, hold met at every corner. Its three worst
-       families are removed in the RTL since. top-route-20's extracted wires miss by about 130 ps on the core
-       reset's path from its synchronizer at the short leg's left edge to the result buffer at the long leg's far
-       end, and by about 50 ps in the normalizer's multiplier stages.
-     - top-signoff-03, top-route-20
+     - Setup -171.6 ps at SS at one endpoint, the control path from the spine to s7's ``bist_start`` (550 um in
+       one cycle), whose repeaters run on M3 in the gap between s0 and s1; +24.8 ps at TT, +142.2 ps at FF. Hold
+       met at every corner in both modes. Flat timing finds the same path (-165.2 ps at SS).
+     - top-signoff-06, checks-05
    * - Top clocks
-     - In top-signoff-03 hclk's port skew was 126.1 ps against 125 ps and clock slew 115.7 ps at TT against
-       60 ps. In top-route-20 the tree builder left 181 of hclk's flops on one buffer without a tree.
-     - top-signoff-03, top-route-20
-   * - Across the levels
-     - Flat timing misses setup by 115.8 ps at SS on a fill bit into s4: the slice's timing view gives its input
-       setup as a scalar, so the top alone does not see the cost of a slow edge at the slice's pin, and an 81 fF
-       net into three slices' pins passes at the top and fails flat. The top's registers lie within 30 ps of the
-       slices' at SS but not at TT and FF (116 and 230 registers out of band).
-     - checks-04
-   * - IR drop
-     - The top's VSS share was 2.15% against 1.9% over s7; the mesh is now at a 6 um pitch, which the early
-       analysis puts at about 1.69% (estimate). The flat drop at 1.25 times the virus power passes, 2.41% VDD
-       and 2.61% VSS. Estimates.
-     - top-signoff-03, top-ir-02, checks-04
+     - Pass: clk's port skew 36.6 ps against 47.2 ps, hclk's 92.3 ps against 125 ps, clock slew 59.4 ps at TT
+       against 60 ps. Balanced at SS; at TT 23 and at FF 96 top registers lie more than 30 ps before s3's and
+       s4's registers.
+     - top-signoff-06, checks-05
    * - Electrical
-     - Slew over the limit at 434 pins in top-signoff-03, most behind ``test_mode``'s net, which the flow now
-       repairs, and on repeaters of long routed wires, which the hold stage now repairs.
-     - top-signoff-03
+     - Slew over 320 ps at 51 pins at SS, 14 at TT, 8 at FF: 20 fill bits (479 to 510) routed down the gap
+       between s1 and s2 on M3, which reach their input buffers with up to 423 ps from the BUFx2 that the
+       constraints assume outside; the rest repeaters of long nets on M3. Capacitance passes. The global route
+       now keeps the gaps closed (top-route-24, not yet signed off).
+     - top-signoff-06, top-route-24
+   * - IR drop
+     - The top's share passes: VDD 1.39%, VSS 1.70% against 1.9%. Flat at 1.25 times the virus power: VDD 2.21%,
+       VSS 1.91% against 3%. Estimates.
+     - top-signoff-06, checks-05
    * - Views of the top
-     - Written by ``make top-views`` from the final database of the run named in the README.
-     - top-route-20
+     - Written by ``make top-views`` and gathered by ``make handoff`` from the final database of the run named
+       in the README; no run has yet read the top's abstract back at the next level.
+     - top-route-23
    * - Memories
      - Typical-only timing views and an abstract power model, so paths and power through them are estimates.
        No layout in the GDS.
@@ -562,4 +564,4 @@ signoff/pending lists every open check with its figure. In detail:
    * - Verification
      - One of the top's mutants survives the bench: an inverted clock on a slice's weight capture gate, which a
        zero-delay simulation cannot see at the ports.
-     - top-signoff-03
+     - top-signoff-06
