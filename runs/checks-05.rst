@@ -11,6 +11,9 @@ rest on the memories' typical-only timing and abstract power model are estimates
    make clock-skew                25 passed, 2 failed
    make flat-ir           882 s   2 passed, 0 failed
    make ir-maps, make activity-map
+   make check-scan-shift-top      59 passed, 0 failed (58 chains shifted through all eight slices, 1,920 cycles)
+   make check-floorplan-final     21 passed, 0 failed
+   make vt-share-final            SLVT 11.1% slice, 8.2% top (at most 35%)
 
 Flat timing, all eight placements linked as netlists with their SPEF (305,917 cells)
 -------------------------------------------------------------------------------------
