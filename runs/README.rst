@@ -810,3 +810,83 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      -
      - VSS 8.04 mV, VDD 6.51 mV (baseline 10.22, 7.45)
      - top-ir-02.rst
+   * - top-route-20
+     - 870483820d95
+     - rebuilt from synthesis; extracted clock balance, then the hold stage stopped in its incremental route (no final database); WNS after the extracted balance
+     - -134.1 ps
+     -
+     -
+     - 45
+     - 1 (detailed route)
+     -
+     - top-route-20.rst
+   * - top-route-21
+     - 870483820d95
+     - the third placement to a final database with the first ECO stage; the flow's final report on extracted wires (SS; hold the worse of SS and FF)
+     - -11.5 ps
+     - -27.6 ps
+     - -22.4 ps
+     - 8
+     - 0
+     - 56,611 cells
+     - top-route-21.rst
+   * - top-signoff-04
+     - 870483820d95
+     - whole sign-off run on top-route-21's GDS (setup at SS, hold at the worst corner)
+     - -11.5 ps
+     -
+     - -22.4 ps
+     -
+     - 0 router; 0 judged DRC markers
+     - 56,611 cells
+     - top-signoff-04.rst
+   * - top-route-22
+     - 870483820d95
+     - rebuilt from synthesis on slice views with an input slew limit, to a final database with the first ECO stage; the flow's final report
+     - -36.5 ps
+     -
+     - +3.7 ps
+     - 1
+     - 0
+     - 61,949 cells
+     - top-route-22.rst
+   * - top-signoff-05
+     - 870483820d95
+     - whole sign-off run on top-route-22's GDS before the slice's own run in that build folder (its IR and levels groups not valid)
+     - -36.5 ps
+     -
+     - passes
+     -
+     - 0 router; 0 judged DRC markers
+     - 61,949 cells
+     - top-signoff-05.rst
+   * - top-route-23
+     - 870483820d95
+     - top-route-22 with the second ECO stage (6_5_limits); the flow's final report
+     - -171.6 ps
+     - -171.6 ps
+     - +6.3 ps
+     - 1
+     - 0
+     - 61,973 cells
+     - top-route-23.rst
+   * - top-signoff-06
+     - 870483820d95
+     - whole sign-off run on top-route-23's GDS (setup at SS, hold at the worst corner)
+     - -171.6 ps
+     -
+     - +6.3 ps
+     -
+     - 0 router; 0 judged DRC markers
+     - 61,973 cells
+     - top-signoff-06.rst
+   * - top-route-24
+     - 870483820d95
+     - gaps between the long leg's slices closed in the global route; detailed route reached (partial record)
+     -
+     -
+     -
+     - 1
+     - 1 (detailed route)
+     -
+     - top-route-24.rst
