@@ -21,3 +21,16 @@ The same build went on into the top. Its placement (4_place.odb) was again byte 
 tree stage's repair (5_cts.odb) was not: its detailed placement mirrored 21,368 cells against 21,369, with HPWL
 0.3 um apart, on the same four threads. So the top's flow does not repeat exactly from that stage on; the
 slice's does. The cause has not been traced.
+
+The release bars on the same build
+----------------------------------
+
+In the same checkout (by then at commit de3ddf4, which changes no input of the slice) and build folder, with its
+own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/tfu_slice.toml --release -j 4
+   SIGNOFF PASS tfu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the slice meets the release bars from an empty build folder. The top does not yet, so no release is stated.
