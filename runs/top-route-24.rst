@@ -28,5 +28,16 @@ The fill bits on the detailed routes, against top-route-22's final database:
    fill_data[510]     M3 124 um, then M5 (top-route-23) M5 125.4 um
    fill_data[138]     M7 128.9 um                       M7 128.4 um
 
+The stages after it, as far as they had come:
+
+.. code-block:: text
+
+   extracted balance     slices' registers at 776.8 ps, top registers 710.9 to 808.1 ps, 2,142 of 8,069 more
+                         than 30 ps from the slices' mean; target 746.5 ps, 31 sinks hung again, 43 nets routed
+                         again (top-route-22: 2,352 of 8,069, 33 sinks)
+   hold stage            1,594 endpoints below the margin, 1,591 chain cells in three rounds, 14 left short by
+                         setup; 1,970 cells added or resized, 13,094 nets to route again; one DRT-1231 and a
+                         rerun; its incremental route at 2,633, 1,456, 712 violations after three iterations
+
 Bits 500 and 510, whose pins lie 3.6 and 0.8 um from s1's right edge, went down on M5 at that edge, not on M7.
 Their slew has not been measured on this database yet.
