@@ -1031,8 +1031,10 @@ full holds its filter pipeline until then.
 Slice port budgets
 ------------------
 
-Every slice port is registered at the slice's pin edge, and the top's spine flops sit beside that edge. A path
-across the boundary therefore runs from one flop to another through a port buffer and a short wire on each
+Every slice port is registered at the slice's pin edge, and the top's spine flops sit beside that edge. Each
+slice has spine flops of its own, also where two slices' flops hold the same value, as the weight-write and
+BIST-start flags do: synthesis would merge such flops into one that no placement can set beside every slice. A
+path across the boundary therefore runs from one flop to another through a port buffer and a short wire on each
 side. The period is shared between the two levels by the slice's port delays, which count from the mean clock
 arrival at the slice's registers (``at_mean_arrival clk``), so a clock arrival difference between the levels
 comes out of the outside share.

@@ -35,6 +35,11 @@ module tfu_spine_fanout
     end else begin : g_tapped
       logic [TAP-1:0][FLAG_WIDTH-1:0] flag;
 
+      // The weight-write and BIST-start flags are equal in every slice's chain, and synthesis merges equal
+      // flops: the merged flop drove s2, s3, s4, s6 and s7 across the L in one cycle (s7's bist_start at
+      // -171.6 ps, run top-signoff-06). The keep attribute holds each slice's chain apart, so that placement
+      // can set it beside its slice.
+      (* keep *)
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           flag <= '0;
