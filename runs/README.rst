@@ -271,6 +271,36 @@ the basis of the later rows. DRC counts the detailed router's violations.
      - 0
      - die 123.606 x 123.660 um, 52.5% utilization
      - signoff-06.rst
+   * - signoff-07
+     - 7eb3f5ded3e0
+     - the slice's whole sign-off run again, in the top's build folder, SIGNOFF PASS
+     - +22.0 ps
+     - 0.0 ps
+     - +6.8 ps (FF)
+     - 0
+     - 0
+     - as signoff-06
+     - signoff-07.rst
+   * - signoff-08
+     - 7eb3f5ded3e0
+     - the slice from an empty build folder (commit 26497db), SIGNOFF PASS, release bars PASS
+     - +22.0 ps
+     - 0.0 ps
+     - +6.8 ps (FF)
+     - 0
+     - 0
+     - as signoff-06
+     - signoff-08.rst
+   * - signoff-09
+     - 7eb3f5ded3e0
+     - the slice from an empty build folder again (commit 732c9fd), SIGNOFF PASS, release bars PASS
+     - +22.0 ps
+     - 0.0 ps
+     - +6.8 ps (FF)
+     - 0
+     - 0
+     - as signoff-06
+     - signoff-09.rst
    * - route-07
      - 7eb3f5ded3e0
      - routed, filled, GDS
