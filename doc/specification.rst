@@ -1141,6 +1141,19 @@ Two more changes followed the sign-off run top-signoff-03, each at one of its wo
 
 The bench passes all sixteen runs on the changed RTL, with line and branch coverage and the mutants as before.
 
+Two more changes hold equal registers apart that synthesis had merged or that the RTL shared, each at the worst
+setup family of a run:
+
+* Each slice's spine flags are flops of its own. The weight-write and BIST-start flags are equal in the chains of
+  slices 2, 3, 4, 6 and 7, and synthesis merged them into one flop that drove all five slices across the L in
+  one cycle: s7's ``bist_start`` at -171.6 ps at SS (sign-off run top-signoff-06), -165.2 ps flat.
+* The weight sum's reciprocal is registered once for each normalizer channel. Each of its 22 bits selects a row
+  of every channel's product, and the one register's wire across the normalizer started the 40 worst endpoints
+  of run top-route-25 (-40.7 ps at SS on its global routes).
+
+Both keep the function and the cycle counts; each copy carries the keep attribute, since synthesis would merge
+it again.
+
 Area and outline
 ----------------
 

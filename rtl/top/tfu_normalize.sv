@@ -53,7 +53,7 @@ module tfu_normalize (
 
   // Reciprocal
   logic [5:0]  subnormal_shift;
-  logic [21:0] reciprocal_7;
+  logic [3:0][21:0] reciprocal_7;
   logic        zero_7;
   logic        weight_negative_7;
 
@@ -72,7 +72,7 @@ module tfu_normalize (
       .stage_clock(stage_clock[10:2]),
       .sum(pixel_1[30*channel+:30]),
       .subnormal_shift(subnormal_shift),
-      .reciprocal(reciprocal_7),
+      .reciprocal(reciprocal_7[channel]),
       .weight_negative(weight_negative_7),
       .result(out_data[16*channel+:16])
     );

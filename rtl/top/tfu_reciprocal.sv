@@ -3,7 +3,7 @@ module tfu_reciprocal (
   input  logic [7:2]  stage_clock,
   input  logic [21:0] weight_sum,
   output logic [5:0]  subnormal_shift,
-  output logic [21:0] reciprocal,
+  output logic [3:0][21:0] reciprocal,
   output logic        zero,
   output logic        negative
 );
@@ -207,9 +207,20 @@ module tfu_reciprocal (
   assign refined = refined_sum + refined_carry;
 
   always_ff @(posedge stage_clock[7]) begin
-    reciprocal <= refined[33:12];
     zero <= zero_6;
     negative <= negative_6;
+  end
+
+  // One copy of the reciprocal for each channel
+  // Every bit selects a row of each channel's product, so one register fed all four channels' rows, and its
+  // wire across the normalizer started the worst setup paths of run top-route-25 (-40.7 ps at SS on its global
+  // routes, with 117 ps in one buffer's wire). Each channel takes a copy of its own, to be placed beside its
+  // rows. Synthesis would merge the four equal copies, and the keep attribute on the flops holds them apart.
+  for (genvar channel = 0; channel < 4; channel++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge stage_clock[7]) begin
+      reciprocal[channel] <= refined[33:12];
+    end
   end
 
 endmodule
