@@ -850,13 +850,13 @@ The requirements estimated the top at 16,000 cells. The RTL as frozen, with the 
 replicated in each normalizer channel, synthesizes flat to 44,510 cells (run top-route-13), 2.8 times that
 estimate, and the top's planned size is corrected to this figure. The sign-off limits keep their ceiling of 32,000
 cells, twice the requirements' estimate, and the size check accepts up to one and a half times it, 48,000 cells.
-The check passed at 44,548 cells on the RTL before the replication (run top-signoff-02). With the spine flags and the reciprocal held apart (see RTL freeze), the RTL of commit
-46002bb synthesizes flat to 44,636 cells.
+The check passed at 44,548 cells on the RTL before the replication (run top-signoff-02). With the spine flags and
+the reciprocal held apart (see RTL freeze), the RTL of commit 46002bb synthesizes flat to 44,636 cells.
 
 The table gives the planned size by unit. It comes from a synthesis made for it with the flow's own steps and
 settings (the 600 ps target of the top's synthesis), in which the hierarchy is kept. Each unit is then mapped
-within its own boundary, so the units add up to 50,175 cells, 12% more than the flat netlist of the same RTL (44,636 cells).
-Use the table for each unit's share and the flat figure for the top's size.
+within its own boundary, so the units add up to 50,175 cells, 12% more than the flat netlist of the same RTL
+(44,636 cells). Use the table for each unit's share and the flat figure for the top's size.
 
 .. begin generated unit sizes
 
