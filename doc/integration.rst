@@ -532,8 +532,10 @@ every open check with its figure. In detail:
    * - Top timing
      - Setup -171.6 ps at SS at one endpoint, the control path from the spine to s7's ``bist_start`` (550 um in
        one cycle), whose repeaters run on M3 in the gap between s0 and s1; +24.8 ps at TT, +142.2 ps at FF. Hold
-       met at every corner in both modes. Flat timing finds the same path (-165.2 ps at SS).
-     - top-signoff-06, checks-05
+       met at every corner in both modes. Flat timing finds the same path (-165.2 ps at SS). Its flop was one
+       that synthesis had merged for five slices; the RTL now keeps one for each slice (+242.2 ps on the global
+       routes of top-route-25), and one reciprocal register for each normalizer channel. Not yet signed off.
+     - top-signoff-06, checks-05, top-route-25
    * - Top clocks
      - Pass: clk's port skew 36.6 ps against 47.2 ps, hclk's 92.3 ps against 125 ps, clock slew 59.4 ps at TT
        against 60 ps. Balanced at SS; at TT 23 and at FF 96 top registers lie more than 30 ps before s3's and

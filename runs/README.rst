@@ -920,3 +920,23 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - 1 (detailed route)
      -
      - top-route-24.rst
+   * - top-route-25
+     - ee6fdaa5f966
+     - each slice's spine flags in flops of their own; global route and its repair, detailed route stopped in its third iteration (partial record)
+     - -40.7 ps
+     - -1,411.3 ps
+     - -49.5 ps
+     - 3
+     - 28,128 after the second iteration
+     -
+     - top-route-25.rst
+   * - top-route-26
+     - a92659061b9f
+     - one reciprocal register for each normalizer channel; global route and its repair
+     - +9.1 ps
+     - 0.0 ps
+     - -51.4 ps
+     - 6
+     -
+     -
+     - top-route-26.rst
