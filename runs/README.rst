@@ -932,11 +932,11 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - top-route-25.rst
    * - top-route-26
      - a92659061b9f
-     - one reciprocal register for each normalizer channel; global route and its repair
+     - one reciprocal register for each normalizer channel; global route and its repair, detailed route started
      - +9.1 ps
      - 0.0 ps
      - -51.4 ps
      - 6
-     -
+     - 33,036 after the first iteration
      -
      - top-route-26.rst

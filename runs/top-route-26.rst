@@ -44,4 +44,11 @@ share of tracks in each bin. The busiest bins lie on the spine strip along the l
 over its middle, beside s2 to s4. Over the slices the top's wires run up the short leg over s0, s5, s6 and s7, and
 over s1 to the fill pins; s2 to s4 carry none.
 
-The detailed route and the later stages have not run on it yet.
+Its detailed route was then started on eleven threads, alone on the host:
+
+.. code-block:: text
+
+   first iteration     33,036 violations in 26.9 minutes (top-route-25: 63,853 in 42 minutes beside other
+                       runs; top-route-24: 32,573)
+
+It was still running when this record was written; the later stages have not run on it yet.
