@@ -937,6 +937,6 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - 0.0 ps
      - -51.4 ps
      - 6
-     - 33,036 after the first iteration
+     - 5,979 after the second iteration
      -
      - top-route-26.rst

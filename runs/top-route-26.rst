@@ -50,5 +50,6 @@ Its detailed route was then started on eleven threads, alone on the host:
 
    first iteration     33,036 violations in 26.9 minutes (top-route-25: 63,853 in 42 minutes beside other
                        runs; top-route-24: 32,573)
+   second iteration    5,979 violations in 28.2 minutes (top-route-25: 28,128; top-route-24: 7,089)
 
 It was still running when this record was written; the later stages have not run on it yet.
