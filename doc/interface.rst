@@ -23,7 +23,7 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Core reset, active low. It can be asserted at any time and is released through a two-flop
-       synchronizer in the block.
+       synchronizer in the block. A low pulse of any length is a whole core reset.
    * - ``hclk``
      - in
      - Fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``. Drives the register file.
@@ -31,6 +31,8 @@ Clocks and resets
      - in
      - Fabric reset, active low. It must be released synchronously to ``hclk``, as AHB-Lite requires, with the
        timing of an ``ahb_*`` input.
+
+Each clock may run at any frequency up to its rated one, in any ratio to the other.
 
 Request port
 ------------
@@ -91,7 +93,7 @@ Fill port
        must take every grant. There is no ready signal.
    * - ``fill_grant_slot[2:0]``
      - out
-     - Slot of the window opened. Between grants it holds the last granted slot, 0 after reset.
+     - Slot of the window opened. Between grants it holds the last granted slot, 0 after a core reset.
    * - ``fill_valid``
      - in
      - A fill beat is presented.
@@ -171,7 +173,8 @@ Result port
 
 Each request returns four pixels, in the order p = 0, 1, 2, 3 of the quad, where pixel p lies at
 (p mod 2, p div 2) from the window origin. Requests return in the order in which they were accepted, whatever
-their slots. ``res_data`` is held while ``res_valid`` is high and ``res_ready`` is low.
+their slots. ``res_data`` is held while ``res_valid`` is high and ``res_ready`` is low. A request has returned
+once its fourth pixel has been taken.
 
 Filter arithmetic
 -----------------
@@ -228,9 +231,11 @@ under the kernel hold:
 
 A write of ``WDATA_HI`` while the hold is not requested or ``KHOLD_ACK`` is 0, while the core is in reset, or while
 BIST runs gets an ERROR response and writes nothing. A release of the hold while ``WPEND`` is 1 takes effect once
-the word has been written, and a ``WDATA_HI`` write made in that time waits and is then written under the hold. A write of ``WDATA_HI`` while the previous word is still crossing to ``clk``
+the word has been written, and a ``WDATA_HI`` write whose data phase starts while ``WPEND`` is 1 waits and is then
+written; a later one gets ERROR. A write of ``WDATA_HI`` while the previous word is still crossing to ``clk``
 (``STATUS.WPEND``) is held with wait states until it has been written. If ``KHOLD`` is set again before
-``KHOLD_ACK`` has fallen from the previous hold, the new hold takes effect only after it has fallen.
+``KHOLD_ACK`` has fallen from the previous hold, the new hold takes effect only after it has fallen, so wait until
+``KHOLD_ACK`` reads 0 before you set ``KHOLD`` again.
 
 ``KHOLD`` is 1 after reset. After power-up you write the kernels and then clear ``KHOLD``. Weighted requests
 sent before that wait at dispatch, and hold all requests behind them.
@@ -284,7 +289,8 @@ Register file
      - The slave's transfer completes in this cycle.
    * - ``ahb_hresp``
      - out
-     - OKAY (0) or ERROR (1), with the usual two-cycle ERROR response.
+     - OKAY (0) or ERROR (1), with the usual two-cycle ERROR response. An ERROR response follows the two OKAY
+       wait states, so ``ahb_hreadyout`` is low for three cycles.
    * - ``ahb_hrdata[31:0]``
      - out
      - Read data.
@@ -341,9 +347,10 @@ Register file
      - 0x0
      - Bit s is set when a memory of slice s failed the last BIST.
 
-An access to any other offset, a write of 1 to ``BIST_START`` while the core is in reset or BIST runs, and a
-write to a read-only register get an ERROR response and change nothing. Multi-bit status that comes from the
-core is a held word qualified by one synchronized flag, so a read never returns part of an update.
+An access to any other offset, a write of 1 to ``BIST_START`` while the core is in reset or BIST runs, and a write
+to a read-only register get an ERROR response and change nothing. Bits that the table does not name read 0 and
+ignore writes. Multi-bit status that comes from the core is a held word qualified by one synchronized flag, so a
+read never returns part of an update.
 
 Every transfer takes two wait states, and one that starts in the first cycle after ``hresetn`` is released takes
 three.
@@ -357,22 +364,24 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - ``req_ready``, ``fill_ready``, ``res_valid`` and ``fill_grant_valid`` go low. Every accepted request, open
-       window and result is dropped, and grants sent before the reset are void. A running BIST stops without
-       a result. ``STATUS.CORE_RST`` reads 1, and weight writes and ``BIST_START`` get ERROR. ``BIST_DONE`` and
-       ``BIST_RESULT`` are cleared. A weight word still on its way to the slices is dropped, or written in some
-       slices only, and ``WADDR`` has already moved past it. The memories otherwise keep their contents, so the
-       kernels need not be written again, unless the reset stopped a BIST or a weight write.
+     - ``req_ready``, ``fill_ready``, ``res_valid`` and ``fill_grant_valid`` go low. They are low from the second
+       rising edge of ``clk`` after ``rst_n`` falls, and a transfer at the first is dropped with the rest. Every
+       accepted request, open window and result is dropped, and grants sent before the reset are void. A running
+       BIST stops without a result. ``STATUS.CORE_RST`` reads 1, and weight writes and ``BIST_START`` get ERROR.
+       ``BIST_DONE`` and ``BIST_RESULT`` are cleared. A weight word still on its way to the slices is dropped, or
+       written in some slices only, and ``WADDR`` has already moved past it. The memories otherwise keep their
+       contents, so the kernels need not be written again, unless the reset stopped a BIST or a weight write.
    * - ``rst_n`` released
-     - ``req_ready`` and ``fill_ready`` rise within four cycles of ``clk``. A request presented in the first
-       cycle after the release is taken when ``req_ready`` rises.
+     - ``req_ready`` and ``fill_ready`` are high by the fifth rising edge of ``clk`` after the release. A request
+       presented in the first cycle after the release is taken when ``req_ready`` rises.
    * - ``hresetn`` low
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. Every register returns to its reset value, so
-       ``KHOLD`` is 1 and dispatch holds new weighted requests. A weight word not yet written in the core is
-       dropped. A running BIST completes, and requests stay held until it does, but its result is not
-       reported. ``BIST_BUSY`` reads 0 meanwhile, and a weight write or BIST start made in that time waits in
-       the core until the test ends. A BIST start that still waits for requests to drain is dropped. Requests,
-       fills and results otherwise go on.
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the second rising edge of ``hclk`` after ``hresetn``
+       falls. Every register returns to its reset value, so ``KHOLD`` is 1 and dispatch holds new weighted
+       requests. A weight word not yet written in the core is dropped. A running BIST completes, and requests stay
+       held until it does, but its result is not reported. ``BIST_BUSY`` reads 0 meanwhile, and a weight write or
+       BIST start made in that time waits in the core until the test ends. Requests waiting at dispatch may be
+       issued between the two tests or held through both. A BIST start that still waits for requests to drain is
+       dropped. Requests, fills and results otherwise go on.
    * - ``hresetn`` released
      - A transfer may start in the first cycle. Its data phase is extended with wait states until the
        register file has left reset, at most three cycles of ``hclk``.
