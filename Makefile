@@ -247,7 +247,7 @@ ci-flow:
 	echo "ci-flow: slice through global placement in $$((SECONDS - start)) s, exit status $$status"; \
 	exit $$status
 
-slice-early: $(SLICE)/5_1_global.odb
+slice-early: $(SLICE)/5_1_global.odb memory-power
 	signoff run signoff/tfu_slice.toml --early $<
 
 # Own checks
@@ -300,6 +300,21 @@ check-scan-shift:
 include flow/top_route.mk
 include flow/power.mk
 
+# Memories' Liberty for power and IR
+# Each copy is the kit's view with the clock charged the access energy on enabled edges alone, and no other
+# internal power or leakage. Both sign-off configurations name these copies, so every run of the command, and
+# the flat IR analysis that checks which views the runs read, needs them first.
+MEMORY_POWER := build/memory_power
+MEMORY_POWER_LIBS := $(patsubst $(LIB_DIR)/%,$(MEMORY_POWER)/%,$(MACRO_LIBS))
+.PHONY: memory-power
+
+memory-power: $(MEMORY_POWER_LIBS)
+
+$(MEMORY_POWER)/%.lib: $(LIB_DIR)/%.lib flow/scripts/memory_power.py
+	@flow/scripts/memory_power.py $< $@
+
+top-early flat-ir: memory-power
+
 # Whole sign-off
 # Rebuilds every level from the checkout to GDS and views, runs the sign-off command on the slice and then on
 # the top, each whole and recording its main figures in runs/signoff.csv, and then the project's own checks.
@@ -319,10 +334,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-slice: slice-final slice-views
+signoff-slice: slice-final slice-views memory-power
 	signoff run signoff/tfu_slice.toml -j $(SIGNOFF_THREADS) --record
 
-signoff-top: top-final top-views
+signoff-top: top-final top-views memory-power
 	signoff run signoff/steppe_tfu.toml -j $(SIGNOFF_THREADS) --record
 
 check-scan-shift-slice:

@@ -72,14 +72,23 @@ lef = "$slice_route/tfu_slice.lef"
 gds = "$slice_views/tfu_slice.gds"
 lib = { slow = "$slice_views/tfu_slice_slow.lib", typical = "$slice_views/tfu_slice_typical.lib", fast = "$slice_views/tfu_slice_fast.lib" }
 
-# Memories inside the slice, read from the kit, with the project's own simulation models
+# Memories inside the slice: the kit's abstracts, the project's own simulation models, and the slice's copy of
+# the kit's Liberty, which carries the access energy alone (make memory-power)
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+[macro.lib]
+slow = "build/memory_power/fakeram7_128x64.lib"
+typical = "build/memory_power/fakeram7_128x64.lib"
+fast = "build/memory_power/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+[macro.lib]
+slow = "build/memory_power/fakeram_256x64.lib"
+typical = "build/memory_power/fakeram_256x64.lib"
+fast = "build/memory_power/fakeram_256x64.lib"
 
 # Resets
 # rst_n is asynchronous and reaches only the reset synchronizers of both domains. hresetn is timed as an AHB

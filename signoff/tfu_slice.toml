@@ -83,14 +83,26 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Memories, read from the kit, with the project's own simulation models
+# Memories: the kit's abstracts, the project's own simulation models, and a copy of the kit's Liberty that
+# make memory-power writes
+# The kit's view charges the clock pin on every edge, whether the memory is enabled or not. The copy charges the
+# specification's access energy on enabled rising edges alone and has no leakage, so that the idle figure under
+# [power] is added once. Its timing is the kit's, and the one view serves every corner, as the kit's does.
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+[macro.lib]
+slow = "build/memory_power/fakeram7_128x64.lib"
+typical = "build/memory_power/fakeram7_128x64.lib"
+fast = "build/memory_power/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+[macro.lib]
+slow = "build/memory_power/fakeram_256x64.lib"
+typical = "build/memory_power/fakeram_256x64.lib"
+fast = "build/memory_power/fakeram_256x64.lib"
 
 # Power-virus workload
 # Power and IR drop are judged on the virus run, between the times that it prints once every slice runs 31x31

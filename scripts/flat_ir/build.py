@@ -174,10 +174,14 @@ def main():
         count = sum(1 for inst, _ in slice_loads + top_loads if inst.getMaster().getName() == name)
         report(f"{name}: {watts * 1e3:.3f} mW added to each of {count} instances (per slice and top)")
     for level, level_loads in ((slice_master, slice_loads), ("top", top_loads)):
-        memories = [power for inst, power in level_loads if inst.getMaster().getType() == "BLOCK"]
-        if memories:
-            report(f"note: the {len(memories)} memories of {level} draw {sum(memories) * 1e3:.2f} mW from the run's "
-                   f"memory views and the idle figures, so every figure that follows is an estimate")
+        memories = [(inst.getMaster().getName(), power) for inst, power in level_loads
+                    if inst.getMaster().getType() == "BLOCK"]
+        for master in sorted({name for name, _ in memories}):
+            each = [power for name, power in memories if name == master]
+            idle = macro_watts.get(master, 0.0)
+            report(f"note: the {len(each)} {master} of {level} draw {sum(each) * 1e3:.2f} mW, on average "
+                   f"{(sum(each) / len(each) - idle) * 1e3:.3f} mW each from the run's memory view and "
+                   f"{idle * 1e3:.3f} mW idle, so every figure that follows is an estimate")
     top_power = sum(power for _, power in top_loads)
     slice_power = sum(power for _, power in slice_loads)
     report(f"power at the workload: top {top_power * 1e3:.3f} mW over {len(top_loads)} cells, "

@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -74,6 +76,35 @@ def run(command, log, environment=None):
     if process.returncode != 0:
         fail(f"{command[0]} exited with status {process.returncode} after {time.time() - start:.0f} s; see {log}")
     report(f"done in {time.time() - start:.0f} s")
+
+
+def memory_views(folder, config, masters, level):
+    """Fails unless a run took each memory's power from the Liberty that the configuration names for it."""
+    with open(os.path.join(folder, "power", "instances.tsv")) as stream:
+        held = {line.split("\t")[1] for line in list(stream)[1:] if "\t" in line} & set(masters)
+    if not held:
+        return
+    try:
+        with open(os.path.join(folder, "report.json")) as stream:
+            read = json.load(stream)["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot tell which memory views the {level} run read: {os.path.join(folder, 'report.json')}: {error}")
+    entries = {entry.get("name"): entry for entry in config.get("macro", [])}
+    for master in sorted(held):
+        views = entries.get(master, {}).get("lib")
+        if not views:
+            fail(f"the {level} configuration names no Liberty of its own for {master}, so its run read the kit's view")
+        for path in sorted(set([views] if isinstance(views, str) else views.values())):
+            if path not in read:
+                fail(f"the {level} run did not read {path} for {master}")
+            try:
+                with open(path, "rb") as stream:
+                    digest = hashlib.sha256(stream.read()).hexdigest()
+            except OSError as error:
+                fail(f"cannot read {path}: {error.strerror}")
+            if digest != read[path]:
+                fail(f"the {level} run read another {path} than the one now in place: run its sign-off again")
+            report(f"{level} run: {master} power from {path}, the file now in place")
 
 
 def read_voltages(path, net):
@@ -155,6 +186,12 @@ def main():
                     fail(f"a {net} source is not [layer, x, y]: {point}")
                 stream.write(f"{net} {point[0]} {round(point[1] * 1000)} {round(point[2] * 1000)}\n")
     report(f"sources: {', '.join(f'{len(points)} {net} points' for net, points in sources.items())}")
+
+    # Check the runs' memory views
+    # The kit's views charge a memory's clock on every edge, enabled or not, so a run that read them counts the
+    # access power in every cycle on top of the idle figure added here.
+    for folder, config, level in ((arguments.slice_run, slice_config, "slice"), (arguments.top_run, top_config, "top")):
+        memory_views(folder, config, macro_mw, level)
 
     # Build the flat database
     build = ["openroad", "-python", "-no_splash", "-exit", os.path.join(HERE, "build.py"),
