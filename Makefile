@@ -278,6 +278,12 @@ check-floorplan:
 check-reset-x:
 	@scripts/check_reset_x.py $(RESET_X_ARGS)
 
+# Lone-slot throughput: the bench's lone_slot run against 4 k ceil(k/4) at every k, on slices 1 and 4
+.PHONY: check-lone-slot
+
+check-lone-slot:
+	@scripts/lone_slot.py
+
 # Scan shift simulation through every chain of a level's latest stitched database
 # LEVEL is slice or top. The top's slices are simulated from the slice's latest stitched database. Latest means
 # last written, because a rerun of an early stage leaves the later databases behind it.
@@ -320,8 +326,8 @@ top-early flat-ir: memory-power
 # the top, each whole and recording its main figures in runs/signoff.csv, and then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS := signoff-slice signoff-top check-scan-shift-slice check-scan-shift-top check-reset-x flat-timing \
-  clock-skew flat-ir ir-maps activity-map check-floorplan-final vt-share-final handoff
+SIGNOFF_STEPS := signoff-slice signoff-top check-scan-shift-slice check-scan-shift-top check-reset-x check-lone-slot \
+  flat-timing clock-skew flat-ir ir-maps activity-map check-floorplan-final vt-share-final handoff
 .PHONY: signoff signoff-slice signoff-top check-scan-shift-slice check-scan-shift-top check-floorplan-final \
   vt-share-final handoff
 

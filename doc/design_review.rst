@@ -5,6 +5,8 @@ Before design work began, the plan of the block was reviewed against its require
 through the plan step by step, and only faults that could be shown with a failing case were kept. The plan was
 then fixed. Rows DR-1 to DR-12 come from that review. Rows R2-1 to R2-4 come from a second review of the fixed
 plan, and the design fixes them too. Row TB-1 is a fault in the RTL that the testbench found during integration.
+Row LS-1 is a shortfall against the filtering schedule found after the freeze, and rows R3-1 to R3-5 come from a
+review of its fix.
 The last column names the testbench run or the flow step that covers each case.
 
 .. list-table::
@@ -133,3 +135,46 @@ The last column names the testbench run or the flow step that covers each case.
      - High
      - The indices wrap at the queue's depth, which need not be a power of two.
      - sustained, ksizes, kernel, fills and backpressure runs
+   * - LS-1
+     - A lone slot ran at one quad in 20 cycles at k = 1 to 4, against 4 k ceil(k/4). The quad's last tap group
+       waited for an empty output register, which emptied on the fourth pop from the far end of the long leg.
+     - Medium
+     - Finished pixels wait in their accumulators until their slots drain, the slice announces the quad and frees
+       its footprint set at the last read, and result ordering counts two announced quads a slice in a 32-entry
+       order queue. The lone slot still misses at k = 1 and 2 and on slice 4 at k = 4, where the refill of a
+       footprint set and the pop loop set the rate (Steppe-TFU specification, section Filtering schedule).
+     - lone_slot run (make check-lone-slot, a listed miss), ksizes run
+   * - R3-1
+     - The order queue's bound of 32 entries was never reached by the bench, whose runs peaked at 21 entries. A
+       31-entry queue passed every run, and a sequence with ``res_ready`` held low returns another quad's pixels
+       with it.
+     - Medium
+     - A run fills the queue to 32 entries behind a held result port, and an assertion in the queue fails on a
+       push into a full queue.
+     - backpressure run
+   * - R3-2
+     - No sign-off run checked the lone-slot rates that the specification states. A mutant that frees pixel 0's
+       slot one pop late, and slows a lone slot to 8.5, 10.5 and 12.5 cycles at k = 1 to 3, survived.
+     - Low
+     - The ksizes run checks a lone slot at k = 1 to 5 on slices 1 and 4 against the specification's table.
+     - ksizes run
+   * - R3-3
+     - The specification gave the first pop nine cycles after ``out_done`` where the RTL takes ten, and claimed the
+       quad's pixels in their slots six cycles after it, which a held result port can delay by far more.
+     - Low
+     - The specification gives ten cycles and the rule that holds: each pop comes four pops after the same pixel's
+       pop of the quad before. An assertion fails on any pop that finds its slot empty.
+     - every run (assertion)
+   * - R3-4
+     - The four slots' sums, written from four gated clocks, were one packed array, which Verilator's lint reports
+       as driven from several processes. Comments in dispatch and the order queue still gave the old bounds.
+     - Low
+     - Each slot has a register of its own, as each accumulator has, and the comments state the new bounds.
+     - Verilator lint (-Wall), run by hand
+   * - R3-5
+     - The specification said that two footprint sets keep the filter busy at every k. For a lone slot at k = 2 and
+       on slice 4 at k = 4, the sequencer waits for a window, since a set is granted again only after its last
+       read.
+     - Low
+     - The specification states the refill loop and the lone slot's measured rates.
+     - lone_slot run

@@ -17,12 +17,13 @@ Data flow
 ---------
 
 A request enters dispatch, which issues it to the slice named by its slot once that slice holds fewer than two
-requests that have not yet entered its output register, so that the slice has a free footprint set. At issue,
+requests whose last tap group it has not yet read, so that the slice has a free footprint set. At issue,
 dispatch sends the command to the slice and a fill grant to the L1, and a relay carries the slot to the order
 queue at the far end of the long leg. The L1 answers with the window's fill beats, which the fill distribution
 steers to the slice by ``fill_slot``. The slice filters the quad from one footprint set while its other set fills,
-and holds the finished quad's sums in its output register. Result ordering pops the order queue and reads the
-four pixels of the slot at its head over a shared bus. The normalizer divides each pixel by the quad's weight sum
+and announces the quad when it reads its last tap group. Each finished pixel waits in its accumulator until its
+slot in the output register has drained. Result ordering pops the order queue and reads the four pixels of the
+slot at its head over a shared bus. The normalizer divides each pixel by the quad's weight sum
 and rounds it to FP16 on the way to the result port.
 
 One window serves all four pixels of the quad, and each texel is fetched once. The thesis on space-varying
@@ -54,7 +55,8 @@ Slice units
      - Four pixels x four channels x 30 bits, signed, and the quad's 22-bit weight sum. The accumulate loop
        closes in one cycle.
    * - Output register
-     - The finished quad, drained one pixel a pop while the next quad is filtered.
+     - One slot a pixel and the quad's weight sum, drained one pixel a pop. A pixel moves in from its
+       accumulator once its slot has been popped, so the next quad finishes while the previous one drains.
    * - Memory BIST
      - A March C- engine for the slice's nine memories.
 
@@ -148,6 +150,42 @@ At every k a slice fills its next window faster than it filters the current one,
 cycles that its fill credits allow a lone slot (see Fill distribution). Two footprint sets therefore keep the filter
 busy whenever the beats arrive in time.
 
+For a lone slot they do not arrive in time at small k. Two loops start at a quad's last read. A set is granted
+again only then, and the grant, the beats, the bank writes and the window's completion take about 9 cycles for a
+one-beat window on slice 1, 11 on slice 4, and 16 and 20 for a four-beat window, since slice 4's fill credits come
+back in seven cycles. The quad's pixel slots drain only when its pops arrive from the far end of the long leg, so
+the quad after next can start its pixel 0 about 12 cycles after the read. With L the longer loop and F the filter
+time, two sets and two places for each finished pixel give a quad every max(F, (F + L) / 2) cycles. The
+lone_slot bench run (run bench-03) measures it on slices 1 and 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 4 k ceil(k/4)
+     - Lone slot, slice 1
+     - Lone slot, slice 4
+   * - 1
+     - 4
+     - 8
+     - 8
+   * - 2
+     - 8
+     - 10
+     - 10
+   * - 3
+     - 12
+     - 12
+     - 12
+   * - 4
+     - 16
+     - 16
+     - 18
+   * - 5 to 31
+     - 4 k ceil(k/4)
+     - 4 k ceil(k/4)
+     - 4 k ceil(k/4)
+
 Pipeline
 ~~~~~~~~
 
@@ -172,8 +210,9 @@ One tap group enters the pipeline each cycle.
 
 From the read in R to the updated partial sum at the end of C is five cycles, against the six that the
 architecture allows. One spare stage may be added where placed timing calls for it, which brings the path to
-six. While the output register is still full, the slice holds a quad's last tap group at stage A until it
-empties. Once read, a tap group runs through to C without a stop, and the latency stays at five cycles.
+six. A pixel's first tap group waits at stage A while its accumulator still holds that pixel of the quad before,
+which leaves once its slot in the output register has been popped. Once read, a tap group runs through to C
+without a stop, and the latency stays at five cycles.
 
 Widths
 ~~~~~~
@@ -274,7 +313,7 @@ Top units
      - Two-entry request buffer, issue to the slices, fill grant, kernel hold and BIST gating.
    * - Order queue
      - Far end of the long leg
-     - 24 entries of slot and mode, three for each slice, fed by a relay from the hub.
+     - 32 entries of slot and mode, four for each slice, fed by a relay from the hub.
    * - Fill distribution
      - Hub and spine
      - Two-beat input buffer, per-slot window and beat counts, two credits a slice, broadcast bus with one valid
@@ -300,7 +339,7 @@ Dispatch and fill grant
 -1 ps for any path between them. Dispatch therefore takes requests into a two-entry buffer and issues them in
 order. The request at the head is issued when all of these hold:
 
-* its slice holds fewer than two requests that have not yet entered its output register,
+* its slice holds fewer than two requests whose last tap group it has not yet read,
 * it is a box request, or the kernel hold is not seen,
 * no BIST is waiting for its drain or running.
 
@@ -315,10 +354,11 @@ The pipeline to the slices has one register on each leg after the hub register. 
 or a weight word reaches slices 0, 1 and 5 straight from the hub register and the other five slices one cycle
 later. Each slice's ``out_done`` and ``fill_credit`` return to the hub over the same number of registers.
 
-A slot is freed when its quad enters the slice's output register rather than when its fourth pixel has been
-popped. At k = 5 the pops of eight slices would otherwise delay the next window enough to give 43 cycles per
-eight quads instead of 40. A slot then holds at most three unreturned requests, one waiting in the output
-register and two in the footprint sets, so the order queue has 24 entries and needs no full check. The grant
+A slot is freed when the slice reads its quad's last tap group, which releases the footprint set, rather than
+when its fourth pixel has been popped. At k = 5 the pops of eight slices would otherwise delay the next window
+enough to give 43 cycles per eight quads instead of 40. The slice announces the quad on ``out_done`` in the cycle
+after that read. A slot then holds at most four requests whose pops have not started, two announced and two in the footprint
+sets, so the order queue has 32 entries and needs no full check. The grant
 registers feed a relay of two registers that carries the slot and mode to the order queue at the far end of the
 long leg, where result ordering reads it.
 
@@ -374,9 +414,12 @@ slots, or three of slices 0, 1 and 5, keep the port at one beat a cycle. The sus
 Result ordering
 ~~~~~~~~~~~~~~~
 
-Each ``out_done`` pulse marks a finished quad in that slice. Result ordering takes the slot at the head of the
-order queue, waits until that slice has a finished quad and the result buffer has room for four pixels, and sends
-four ``out_pop`` pulses. A slice drives ``out_pixel`` and ``out_wsum`` only in the cycle after a pop and zero in
+Each ``out_done`` pulse announces a quad whose last tap group the slice has read, and result ordering counts up
+to two announced quads a slice. It takes the slot at the head of the order queue, waits until that slice has an
+announced quad and the result buffer has room for four pixels, and sends four ``out_pop`` pulses. The first pop
+reaches the slice ten cycles after ``out_done``. Pixel 3 lands in its accumulator five cycles after its read and
+moves into its slot the cycle after, unless the slot still holds the quad before's pixel 3. Each pop comes four
+pops after the same pixel's pop of the quad before, so it always finds its pixel in the slot. A slice drives ``out_pixel`` and ``out_wsum`` only in the cycle after a pop and zero in
 every other cycle, and one slice is popped a cycle, so the eight slices merge on a pipelined OR bus along the
 spine. The bus has four registers, and each slice joins it at the register nearest to it. The pops to each slice
 are delayed by its distance, so every slice's pixel reaches the last register at the same time.
@@ -983,7 +1026,7 @@ pipeline the buses along the spine. All signals are on ``clk``.
    * - ``cmd_valid``
      - in
      - Open a window in a free footprint set. The top issues it only while the slice holds fewer than two
-       requests that have not entered its output register, so a free set always exists.
+       requests whose last tap group it has not read, so a free set always exists.
    * - ``cmd_ksize[4:0]``, ``cmd_mode``, ``cmd_wbase[7:0]``
      - in
      - The request's fields. ``cmd_ksize`` is never 0.
@@ -1013,11 +1056,13 @@ pipeline the buses along the spine. All signals are on ``clk``.
      - A memory failed the last test. Valid while ``bist_busy`` is low, cleared by ``bist_start`` and reset.
    * - ``out_done``
      - out
-     - One-cycle pulse when a finished quad enters the output register.
+     - One-cycle pulse in the cycle after the slice reads a quad's last tap group. The quad's pixel 3 is in its
+       slot from the sixth cycle after the pulse, or from the cycle after the quad before's pixel 3 has been
+       popped, whichever is later.
    * - ``out_pop``
      - in
-     - Present the next pixel of the quad in the output register. The top sends exactly four pops for each
-       ``out_done``, on any cycles.
+     - Present the next pixel. The top sends exactly four pops for each ``out_done``, in order, the first no
+       earlier than the sixth cycle after it.
    * - ``out_pixel[119:0]``
      - out
      - In the cycle after a pop, the pixel's four 30-bit signed sums, R in 29:0 up to A in 119:90. Zero in
@@ -1026,8 +1071,8 @@ pipeline the buses along the spine. All signals are on ``clk``.
      - out
      - The quad's weight sum, beside each pixel. Zero in every other cycle.
 
-The output register takes the next finished quad only after its fourth pop. A slice whose output register is
-full holds its filter pipeline until then.
+A finished pixel moves from its accumulator into its slot of the output register only after the slot's previous
+pixel has been popped, and the next quad's first tap group of that pixel waits until it has moved.
 
 Slice port budgets
 ------------------
@@ -1154,6 +1199,13 @@ setup family of a run:
 
 Both keep the function and the cycle counts; each copy carries the keep attribute, since synthesis would merge
 it again.
+
+A lone slot ran at one quad in 20 cycles at k = 1 to 4, because the sequencer issued a quad's last tap group only
+into an empty output register, which emptied on the quad's fourth pop from the far end of the long leg. Each
+pixel's sums now wait in its accumulator until its slot in the output register drains, and the slice announces the
+quad and frees its footprint set at the quad's last read (see Pipeline and Result ordering). Result ordering
+counts two announced quads a slice, and the order queue has 32 entries. Run bench-03 gives the lone slot's cycles
+a quad before and after.
 
 Area and outline
 ----------------

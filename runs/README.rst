@@ -321,6 +321,16 @@ the basis of the later rows. DRC counts the detailed router's violations.
      -
      - mutants 28/30 and 19/20, top 29/30 and 20/20, as before
      - bench-02.rst
+   * - bench-03
+     - 640bdd8acdf4
+     - lone slot at every k on slices 1 and 4, before and after the output path's change
+     -
+     -
+     -
+     -
+     -
+     - 23,928 cells at synthesis (23,899 before)
+     - bench-03.rst
 
 Overflow is global placement's final density overflow in placement rows, and global routing's overflow in
 route rows. Its routability estimate found 6 overflowing tiles of the grid (0.01%) in place-02, and 463 (1.08%)

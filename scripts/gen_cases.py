@@ -31,6 +31,8 @@ Cases, by index:
 28. k=0 weighted, filtered as k=1.
 29. k=2 weighted 1, 1024, -1, -1024 (zero sum) on texels chosen so that the unscaled sums round with
     ties in both directions, carries into the exponent and overflow to infinity.
+30-54. k = 2, 3, 6 to 11, 13 to 15 and 17 to 30, box, random texels, so that every k from 1 to 31 has a
+    box case.
 
 Random weighted kernels put junk into the padding fields beyond k of each row's last word and into the
 bits above the last field, because a slice reads neither.
@@ -314,6 +316,13 @@ def case_list():
     rng = random.Random(1029)
     add("k=2 weighted 1, 1024, -1, -1024, zero-sum rounding", 2, 1, 12, zero_sum_rounding_window(rng),
         [[1, 1024], [-1, -1024]])
+
+    # Cases 30 to 54, a box case for every k that has none above
+    boxed = {case.ksize for case in cases if case.mode == 0}
+    for ksize in range(1, 32):
+        if ksize not in boxed:
+            rng = random.Random(2000 + ksize)
+            add(f"k={ksize} box, random", ksize, 0, rng.randint(0, tfu_model.WEIGHT_WORDS - 1), random_window(rng))
 
     assert len(cases) <= MAXIMUM_CASES
     return cases

@@ -59,6 +59,21 @@ module steppe_tfu_tb;
   localparam int CASE_ZERO_TIES = 29;
   localparam int CASES_USED = 30;
 
+  // Lone-slot quads a kernel size, on a slice next to the hub and on the slice at the far end of the long leg
+  localparam int LONE_QUADS = 6;
+  localparam int LONE_NEAR_SLOT = 1;
+  localparam int LONE_FAR_SLOT = 4;
+
+  // Kernel sizes of the ksizes run's lone-slot check, up to the first one at 4 k ceil(k/4)
+  localparam int LONE_CHECK_SIZES = 5;
+
+  // With res_ready low the result port holds 28 pixels, the result buffer's 27 entries and the port's output
+  // register, so result ordering starts seven quads. Every slot then holds four quads whose pops have not
+  // started, and the order queue one entry for each.
+  localparam int RESULT_PLACES = 28;
+  localparam int ORDER_QUEUE_DEPTH = 32;
+  localparam int ORDER_ROUNDS = 6;
+
   // March C- is ten operations a word on the 256-word weight memory, and the start and end take tens of cycles
   // more on their way through the crossings and relays
   localparam int BIST_MIN_CYCLES = 2560;
@@ -588,6 +603,16 @@ module steppe_tfu_tb;
       return 1'b1;
     endfunction
 
+    // First box case of a kernel size, or -1
+    static function automatic int box_case(input int k);
+      for (int c = 0; c < MAX_CASES; c++) begin
+        if (case_head(c) != 64'h0 && case_k(c) == k && !case_weighted(c)) begin
+          return c;
+        end
+      end
+      return -1;
+    endfunction
+
     static task automatic check_case(input int c, input int k, input int weighted, input string what);
       if (case_head(c) == 64'h0) begin
         fail($sformatf("case file %s has no case %0d (%s)", cases_file, c, what));
@@ -623,6 +648,11 @@ module steppe_tfu_tb;
       end
       for (int p = 0; p < 4; p++) begin
         check_case(CASE_PHASE + p, 31, 1, "k = 31 weighted at an origin phase");
+      end
+      for (int k = 1; k <= 31; k++) begin
+        if (box_case(k) < 0) begin
+          fail($sformatf("case file %s has no box case of k = %0d", cases_file, k));
+        end
       end
       if (case_wbase(CASE_OLD) != case_wbase(CASE_NEW)) begin
         fail("case file: the old and new k = 5 kernels must share wbase");
@@ -1163,6 +1193,149 @@ module steppe_tfu_tb;
           fail($sformatf("cycles per eight k = 31 quads is %0d; the schedule of 4 k ceil(k/4) gives 992", figure));
         end
       end
+
+      check_lone_slot_figures();
+    endtask
+
+    // Cycles a quad at TAPS = 4
+    static function automatic int schedule_cycles(input int k);
+      return 4 * k * ((k + 3) / 4);
+    endfunction
+
+    // Longest wait for one slot's quads of one kernel size, three times the schedule with room for the latency
+    static function automatic int lone_slot_limit(input int k);
+      return 300 + 3 * LONE_QUADS * (schedule_cycles(k) + 20);
+    endfunction
+
+    // Cycles a quad for a lone slot on slice 1 or 4, from the specification's table
+    static function automatic int lone_slot_figure(input int slot, input int k);
+      case (k)
+        1: return 8;
+        2: return 10;
+        3: return 12;
+        4: return (slot == LONE_FAR_SLOT) ? 18 : 16;
+        default: return schedule_cycles(k);
+      endcase
+    endfunction
+
+    static function automatic int lone_slot_all_limits();
+      int total;
+      total = 0;
+      for (int k = 1; k <= 31; k++) begin
+        total += 2 * lone_slot_limit(k);
+      end
+      return total;
+    endfunction
+
+    // Every kernel size on a slot next to the hub and on one beyond the leg register, one slot at a time
+    static task automatic test_lone_slot();
+      int slots [2];
+      int over;
+      int measured;
+      bit done;
+      phase = "lone slot";
+      note($sformatf("%0d box quads on slot %0d alone and on slot %0d alone at each k from 1 to 31", LONE_QUADS,
+                     LONE_NEAR_SLOT, LONE_FAR_SLOT));
+      ports_at_full_rate();
+      slots = '{LONE_NEAR_SLOT, LONE_FAR_SLOT};
+      over = 0;
+      measured = 0;
+      for (int k = 1; k <= 31; k++) begin
+        foreach (slots[i]) begin
+          lone_slot_step(slots[i], k, schedule_cycles(k), "schedule", "the schedule of 4 k ceil(k/4) =", done, over);
+          if (!done) begin
+            return;
+          end
+          measured = measured + 1;
+        end
+      end
+      note($sformatf("lone slot: %0d of %0d kernel sizes and slots over the schedule", over, measured));
+    endtask
+
+    // No request or beat held back, and res_ready always high
+    static task automatic ports_at_full_rate();
+      u_requester.gap_percent = 0;
+      u_fill.gap_percent = 0;
+      u_fill.random_order = 1'b0;
+      u_result.ready_percent = 100;
+      u_result.stall = 1'b0;
+      repeat (4) @(negedge clk);
+    endtask
+
+    // Lone slot at small k against the specification's figures
+    static task automatic check_lone_slot_figures();
+      int slots [2];
+      int over;
+      bit done;
+      phase = "ksizes lone slot";
+      note($sformatf("%0d box quads on slot %0d alone and on slot %0d alone at each k from 1 to %0d", LONE_QUADS, LONE_NEAR_SLOT,
+                     LONE_FAR_SLOT, LONE_CHECK_SIZES));
+      ports_at_full_rate();
+      slots = '{LONE_NEAR_SLOT, LONE_FAR_SLOT};
+      over = 0;
+      for (int k = 1; k <= LONE_CHECK_SIZES; k++) begin
+        foreach (slots[i]) begin
+          lone_slot_step(slots[i], k, lone_slot_figure(slots[i], k), "specified", "the specification's lone-slot figure of",
+                         done, over);
+          if (!done) begin
+            return;
+          end
+        end
+      end
+    endtask
+
+    // Quads of one slot back to back, each beat right behind the one before and the result port always ready
+    static task automatic lone_slot_step(input int slot, input int k, input int expected, input string label,
+                                         input string limit_text, output bit done, inout int over);
+      int unsigned base;
+      int c;
+      int waited;
+      int gaps;
+      int cycles;
+      real per_quad;
+      done = 1'b0;
+      c = box_case(k);
+      if (c < 0) begin
+        fail($sformatf("slot %0d, k = %0d: no box case to send", slot, k));
+        return;
+      end
+      base = u_result.returned;
+      for (int i = 0; i < LONE_QUADS; i++) begin
+        send(slot, c);
+      end
+
+      // Wait for the quads, and hold the bench to its side of the measurement
+      waited = 0;
+      gaps = 0;
+      while (u_result.returned < base + LONE_QUADS && waited < lone_slot_limit(k)) begin
+        @(negedge clk);
+        waited = waited + 1;
+        if (!res_ready || (u_requester.queue.size() > 0 && !req_valid)
+            || (u_fill.windows[slot].size() > 0 && !fill_valid)) begin
+          gaps = gaps + 1;
+        end
+      end
+      if (u_result.returned < base + LONE_QUADS) begin
+        fail($sformatf("slot %0d alone, k = %0d: %0d of %0d quads returned after %0d cycles; the remaining sizes are not run",
+                       slot, k, u_result.returned - base, LONE_QUADS, waited));
+        return;
+      end
+      if (gaps > 0) begin
+        fail($sformatf("bench: slot %0d alone, k = %0d: a request or beat was held back, or res_ready was low, on %0d of %0d cycles",
+                       slot, k, gaps, waited));
+      end
+
+      // Cycles from the second quad's last pixel to the last quad's
+      cycles = $rtoi((u_result.return_time[base + LONE_QUADS - 1] - u_result.return_time[base + 1]) / clk_period_ns + 0.5);
+      per_quad = real'(cycles) / real'(LONE_QUADS - 2);
+      if (cycles > expected * (LONE_QUADS - 2)) begin
+        over = over + 1;
+        note($sformatf("slot %0d alone, k = %2d: %7.2f cycles a quad, %s %4d, over", slot, k, per_quad, label, expected));
+        fail($sformatf("slot %0d alone, k = %0d: %0.2f cycles a quad, over %s %0d", slot, k, per_quad, limit_text, expected));
+      end else begin
+        note($sformatf("slot %0d alone, k = %2d: %7.2f cycles a quad, %s %4d", slot, k, per_quad, label, expected));
+      end
+      done = 1'b1;
     endtask
 
     // Kernel updates against weighted traffic
@@ -2211,12 +2384,64 @@ module steppe_tfu_tb;
         end
       end
       wait_drained(20000, "back-pressure traffic");
+      fill_order_queue();
       reader_stop = 1'b1;
       u_ahb.idle_percent = 0;
       u_ahb.other_percent = 0;
       while (!reader_done) begin
         @(posedge hclk);
       end
+    endtask
+
+    // Every slot with two announced quads and two windows while res_ready is low
+    //
+    // Rounds alternate between k = 1 and k = 5, so that a quad popped from the wrong slice returns the other size's
+    // sums. The grants seen at the port show how full the order queue is, since res_ready low lets result ordering
+    // start only the quads whose pixels fit in the result port.
+    static task automatic fill_order_queue();
+      int unsigned granted_base;
+      int unsigned expected;
+      int unsigned granted;
+      int waited;
+      int quiet;
+      phase = "backpressure order queue";
+      note($sformatf("%0d rounds of k = 1 and k = 5 box quads on all eight slots with res_ready low", ORDER_ROUNDS));
+      u_result.stall = 1'b1;
+      repeat (2) @(negedge clk);
+      granted_base = u_fill.granted;
+      expected = ORDER_QUEUE_DEPTH + RESULT_PLACES / 4;
+      for (int round = 0; round < ORDER_ROUNDS; round++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          send(slot, (round % 2 == 0) ? CASE_K1_BOX : CASE_K5_BOX);
+        end
+      end
+
+      // Wait for the grants to stop
+      waited = 0;
+      quiet = 0;
+      granted = 0;
+      while (quiet < 300 && waited < 5000) begin
+        @(negedge clk);
+        waited = waited + 1;
+        quiet = (u_fill.granted - granted_base == granted) ? quiet + 1 : 0;
+        granted = u_fill.granted - granted_base;
+      end
+      note($sformatf("%0d requests granted with res_ready low, %0d accepted without a grant, %0d not yet taken", granted,
+                     u_fill.waiting.size(), u_requester.pending()));
+      if (granted < expected) begin
+        fail($sformatf("%0d requests granted with res_ready low; four a slot and the %0d quads that fit in the result port give %0d, which fill the order queue",
+                       granted, RESULT_PLACES / 4, expected));
+      end else if (granted > expected) begin
+        fail($sformatf("%0d requests granted with res_ready low; a slot holds at most four requests whose pops have not started, so no more than %0d",
+                       granted, expected));
+      end
+      if (u_fill.waiting.size() + u_requester.pending() == 0) begin
+        fail("no request waited at dispatch with the order queue full");
+      end
+
+      // Release the result port
+      u_result.stall = 1'b0;
+      wait_drained(3000, "quads behind a full order queue");
     endtask
 
     // Register map
@@ -2462,7 +2687,8 @@ module steppe_tfu_tb;
     // Watchdog
     case (test_name)
       "sustained", "regs": watchdog_cycles = 6000;
-      "ksizes": watchdog_cycles = 8000;
+      "ksizes": watchdog_cycles = 10000;
+      "lone_slot": watchdog_cycles = bench::lone_slot_all_limits();
       "fills": watchdog_cycles = 20000;
       "bist": watchdog_cycles = 20000;
       "reset_fabric": watchdog_cycles = 16000;
@@ -2486,6 +2712,7 @@ module steppe_tfu_tb;
       "sustained": bench::test_sustained();
       "virus": bench::test_virus();
       "ksizes": bench::test_ksizes();
+      "lone_slot": bench::test_lone_slot();
       "kernel": bench::test_kernel();
       "bist": bench::test_bist();
       "reset_core": bench::test_reset_core();

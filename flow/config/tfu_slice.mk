@@ -87,7 +87,7 @@ CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 25
 CLOCK_WIRE_LAYER := M5
 MEMORY_CLOCK_PIN := clk
-CLOCK_GATES := 14
+CLOCK_GATES := 18
 
 # Timing repair after the tree, setup at SS and hold at SS and FF
 # The hold margin covers the gap between placement estimates and extraction and the 4 to 6 ps by which hold

@@ -13,10 +13,11 @@ module tfu_accumulator
   input logic [WPART_BITS-1:0] sum_weight,
   input logic [CHANNELS-1:0][TREE_BITS-1:0] sum_group,
 
-  // finished quad
-  output logic quad_done,
-  output logic [PIXELS-1:0][CHANNELS-1:0][SUM_BITS-1:0] quad_sum,
-  output logic [WSUM_BITS-1:0] quad_weight_sum
+  // finished pixels
+  output logic pixel_landed,
+  output logic [1:0] landed_pixel,
+  output logic [PIXELS-1:0][CHANNELS-1:0][SUM_BITS-1:0] pixel_total,
+  output logic [WSUM_BITS-1:0] weight_sum
 );
 
   logic [PIXELS-1:0][CHANNELS-1:0][SUM_BITS-1:0] total;
@@ -62,9 +63,12 @@ module tfu_accumulator
     end
   end
 
-  // Finished quad, pixel 3 straight from its last update
-  assign quad_done = sum_valid && sum_last;
-  assign quad_sum = {updated, total[2], total[1], total[0]};
-  assign quad_weight_sum = weight_total;
+  // Finished pixels
+  // A pixel's sums stay in its accumulator until the output register takes them, and the next quad's first
+  // group of that pixel waits for it.
+  assign pixel_landed = sum_valid && sum_last;
+  assign landed_pixel = sum_pixel;
+  assign pixel_total = total;
+  assign weight_sum = weight_total;
 
 endmodule

@@ -13,10 +13,12 @@ module tfu_sequencer
   input logic filter_mode,
   input logic [WEIGHT_ADDRESS_BITS-1:0] filter_wbase,
   output logic quad_start,
+  output logic quad_release,
 
   // output register
-  input logic output_full,
-  input logic quad_retire,
+  input logic [PIXELS-1:0] pixel_owed,
+  output logic pixel_finish,
+  output logic [1:0] finish_pixel,
 
   // footprint and weight reads
   output logic read_set,
@@ -48,9 +50,9 @@ module tfu_sequencer
   logic [KSIZE_BITS-1:0] rows_left;
   logic first;
   logic read_issue;
-  logic retire_pending;
   logic last_group;
   logic last_row;
+  logic pixel_last;
   logic quad_last;
   logic [1:0] next_pixel;
   logic [TAPS-1:0] mask;
@@ -60,31 +62,29 @@ module tfu_sequencer
   logic control_clk;
 
   // Issue
-  // The last group of a quad waits until the output register is empty and the quad before it has
-  // retired, so the finished quad always finds the output register free and the pipeline never stalls.
+  // A pixel's first group waits while its accumulator still holds that pixel of the quad before, which
+  // leaves only when the pixel's slot in the output register has drained. Once issued, a group never stalls.
   assign last_group = columns_left <= KSIZE_BITS'(TAPS);
   assign last_row = rows_left == KSIZE_BITS'(1);
-  assign quad_last = last_group && last_row && pixel == 2'd3;
-  assign read_issue = busy && (!quad_last || (!output_full && !retire_pending));
+  assign pixel_last = last_group && last_row;
+  assign quad_last = pixel_last && pixel == 2'd3;
+  assign read_issue = busy && !(first && pixel_owed[pixel]);
   assign quad_start = filter_ready && (!busy || (read_issue && quad_last));
   assign next_pixel = pixel + 2'd1;
+
+  // The quad's last read frees its footprint set and announces the quad to result ordering
+  assign quad_release = read_issue && quad_last;
+  assign pixel_finish = read_issue && pixel_last;
+  assign finish_pixel = pixel;
 
   // Schedule: pixel, then kernel row, then tap group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      retire_pending <= 1'b0;
-    end else begin
-      if (quad_start) begin
-        busy <= 1'b1;
-      end else if (read_issue && quad_last) begin
-        busy <= 1'b0;
-      end
-      if (read_issue && quad_last) begin
-        retire_pending <= 1'b1;
-      end else if (quad_retire) begin
-        retire_pending <= 1'b0;
-      end
+    end else if (quad_start) begin
+      busy <= 1'b1;
+    end else if (quad_release) begin
+      busy <= 1'b0;
     end
   end
 
@@ -184,7 +184,7 @@ module tfu_sequencer
     read_stage_weighted <= weighted;
     read_stage_pixel <= pixel;
     read_stage_first <= first;
-    read_stage_last <= quad_last;
+    read_stage_last <= pixel_last;
     read_stage_mask <= mask;
     read_stage_select <= select;
   end

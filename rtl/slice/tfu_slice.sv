@@ -49,7 +49,7 @@ module tfu_slice
   logic filter_mode;
   logic [WEIGHT_ADDRESS_BITS-1:0] filter_wbase;
   logic quad_start;
-  logic quad_retire;
+  logic quad_release;
 
   // fill writes
   logic fill_write;
@@ -100,9 +100,13 @@ module tfu_slice
   logic sum_last;
   logic [WPART_BITS-1:0] sum_weight;
   logic [CHANNELS-1:0][TREE_BITS-1:0] sum_group;
-  logic [PIXELS-1:0][CHANNELS-1:0][SUM_BITS-1:0] quad_sum;
-  logic [WSUM_BITS-1:0] quad_weight_sum;
-  logic output_full;
+  logic pixel_landed;
+  logic [1:0] landed_pixel;
+  logic [PIXELS-1:0][CHANNELS-1:0][SUM_BITS-1:0] pixel_total;
+  logic [WSUM_BITS-1:0] weight_sum;
+  logic [PIXELS-1:0] pixel_owed;
+  logic pixel_finish;
+  logic [1:0] finish_pixel;
 
   // memory BIST
   logic test_active;
@@ -127,7 +131,7 @@ module tfu_slice
     .fill_set(fill_set),
     .fill_last_block(fill_last_block),
     .quad_start(quad_start),
-    .quad_retire(quad_retire),
+    .quad_release(quad_release),
     .filter_ready(filter_ready),
     .filter_set(filter_set),
     .filter_ksize(filter_ksize),
@@ -160,8 +164,10 @@ module tfu_slice
     .filter_mode(filter_mode),
     .filter_wbase(filter_wbase),
     .quad_start(quad_start),
-    .output_full(output_full),
-    .quad_retire(quad_retire),
+    .quad_release(quad_release),
+    .pixel_owed(pixel_owed),
+    .pixel_finish(pixel_finish),
+    .finish_pixel(finish_pixel),
     .read_set(read_set),
     .read_enable(read_enable),
     .read_address(read_address),
@@ -282,19 +288,24 @@ module tfu_slice
     .sum_last(sum_last),
     .sum_weight(sum_weight),
     .sum_group(sum_group),
-    .quad_done(quad_retire),
-    .quad_sum(quad_sum),
-    .quad_weight_sum(quad_weight_sum)
+    .pixel_landed(pixel_landed),
+    .landed_pixel(landed_pixel),
+    .pixel_total(pixel_total),
+    .weight_sum(weight_sum)
   );
 
   tfu_output_register output_register (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .quad_done(quad_retire),
-    .quad_sum(quad_sum),
-    .quad_weight_sum(quad_weight_sum),
-    .output_full(output_full),
+    .pixel_finish(pixel_finish),
+    .finish_pixel(finish_pixel),
+    .quad_release(quad_release),
+    .pixel_owed(pixel_owed),
+    .pixel_landed(pixel_landed),
+    .landed_pixel(landed_pixel),
+    .pixel_total(pixel_total),
+    .weight_sum(weight_sum),
     .out_pop(out_pop),
     .out_done(out_done),
     .out_pixel(out_pixel),

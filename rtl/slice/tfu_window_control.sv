@@ -19,7 +19,7 @@ module tfu_window_control
 
   // filter side
   input logic quad_start,
-  input logic quad_retire,
+  input logic quad_release,
   output logic filter_ready,
   output logic filter_set,
   output logic [KSIZE_BITS-1:0] filter_ksize,
@@ -39,21 +39,21 @@ module tfu_window_control
   logic [1:0] mode;
   logic [1:0][WEIGHT_ADDRESS_BITS-1:0] wbase;
   logic open_set;
-  logic retire_set;
+  logic release_set;
 
   // Set order
-  // Windows open, fill, filter and retire in command order, so each event walks the two sets alternately.
+  // Windows open, fill, filter and are released in command order, so each event walks the two sets alternately.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_set <= 1'b0;
       fill_set <= 1'b0;
       filter_set <= 1'b0;
-      retire_set <= 1'b0;
+      release_set <= 1'b0;
     end else begin
       open_set <= open_set ^ cmd_valid;
       fill_set <= fill_set ^ fill_done;
       filter_set <= filter_set ^ quad_start;
-      retire_set <= retire_set ^ quad_retire;
+      release_set <= release_set ^ quad_release;
     end
   end
 
@@ -68,7 +68,7 @@ module tfu_window_control
         state[set] <= READY;
       end else if (quad_start && filter_set == 1'(set)) begin
         state[set] <= FILTERING;
-      end else if (quad_retire && retire_set == 1'(set)) begin
+      end else if (quad_release && release_set == 1'(set)) begin
         state[set] <= IDLE;
       end
     end

@@ -81,8 +81,8 @@ module tfu_dispatch
   assign head_beats = 7'(head_blocks * head_blocks);
 
   // Issue
-  // Requests leave in order. The head waits while its slice holds two requests that have not yet entered
-  // its output register, while it is weighted and the kernel hold is on, and from a BIST start to its end.
+  // Requests leave in order. The head waits while its slice holds two requests whose last tap group it has
+  // not yet read, while it is weighted and the kernel hold is on, and from a BIST start to its end.
   assign issue = head_valid && outstanding[head_slot] != 2'd2 && !(head_mode && hold) && !test_hold;
 
   always_ff @(posedge clk) begin

@@ -21,8 +21,8 @@ module tfu_order_queue #(
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0] count;
 
-  // Dispatch never has more requests in flight than entries, so a push always finds room. The indices
-  // wrap at DEPTH, which need not be a power of two.
+  // Result ordering gives the queue four entries a slot, and no slot has more requests whose pops have not
+  // started, so a push always finds room. The indices wrap at DEPTH, which need not be a power of two.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -47,5 +47,8 @@ module tfu_order_queue #(
 
   assign head_valid = count != '0;
   assign head_data = entry[read_index];
+
+  // Never push into a full queue
+  no_overflow: assert property (@(posedge clk) !rst_n || !push || pop || count != (INDEX_BITS+1)'(DEPTH));
 
 endmodule

@@ -39,6 +39,7 @@ module tfu_result_order
   logic [2:0] head_slot;
   logic head_mode;
   logic [SLICES-1:0] done;
+  logic [SLICES-1:0][1:0] announced;
   logic [SLICES-1:0] finished;
   logic [CREDIT_BITS-1:0] credits;
   logic free;
@@ -62,7 +63,7 @@ module tfu_result_order
 
   tfu_order_queue #(
     .WIDTH(4),
-    .DEPTH(3 * SLICES)
+    .DEPTH(4 * SLICES)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -73,8 +74,9 @@ module tfu_result_order
     .head_data({head_slot, head_mode})
   );
 
-  // Finished quads
-  // A slice holds one finished quad at a time, so one flag a slot is enough.
+  // Announced quads
+  // A slice announces a quad at its last read. It can announce a second one before the first one's pops
+  // start, but no third, since that quad's pixels would need the first one's slots.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_done
     tfu_delay #(
       .WIDTH(1),
@@ -88,13 +90,13 @@ module tfu_result_order
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        finished[slice] <= 1'b0;
-      end else if (done[slice]) begin
-        finished[slice] <= 1'b1;
-      end else if (start && head_slot == 3'(slice)) begin
-        finished[slice] <= 1'b0;
+        announced[slice] <= 2'd0;
+      end else begin
+        announced[slice] <= announced[slice] + 2'(done[slice]) - 2'(start && head_slot == 3'(slice));
       end
     end
+
+    assign finished[slice] = announced[slice] != 2'd0;
   end
 
   // Pop sequence
