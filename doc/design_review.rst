@@ -156,7 +156,8 @@ The last column names the testbench run or the flow step that covers each case.
      - No sign-off run checked the lone-slot rates that the specification states. A mutant that frees pixel 0's
        slot one pop late, and slows a lone slot to 8.5, 10.5 and 12.5 cycles at k = 1 to 3, survived.
      - Low
-     - The ksizes run checks a lone slot at k = 1 to 5 on slices 1 and 4 against the specification's table.
+     - The ksizes run checks a lone slot at k = 1 to 5 on slices 1 and 4, and at k = 1 to 3 on every other slice,
+       against the specification's table. The mutant then drawn on slice 7 fails it too.
      - ksizes run
    * - R3-3
      - The specification gave the first pop nine cycles after ``out_done`` where the RTL takes ten, and claimed the

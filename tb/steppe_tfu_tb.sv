@@ -67,6 +67,11 @@ module steppe_tfu_tb;
   // Kernel sizes of the ksizes run's lone-slot check, up to the first one at 4 k ceil(k/4)
   localparam int LONE_CHECK_SIZES = 5;
 
+  // Kernel sizes at which the ksizes run also holds every other slot to the figures of slices 1 and 4. The
+  // specification's table gives slices 1 and 4 alone, but every slot runs at 8, 10 and 12 cycles a quad at
+  // k = 1 to 3, so a slot that frees its pixel places late shows there. At k = 4 the slots differ (16 or 18).
+  localparam int LONE_EVERY_SLOT_SIZES = 3;
+
   // With res_ready low the result port holds 28 pixels, the result buffer's 27 entries and the port's output
   // register, so result ordering starts seven quads. Every slot then holds four quads whose pops have not
   // started, and the order queue one entry for each.
@@ -1207,7 +1212,7 @@ module steppe_tfu_tb;
       return 300 + 3 * LONE_QUADS * (schedule_cycles(k) + 20);
     endfunction
 
-    // Cycles a quad for a lone slot on slice 1 or 4, from the specification's table
+    // Cycles a quad for a lone slot on slice 1 or 4, from the specification's table, and on every slot at k = 1 to 3
     static function automatic int lone_slot_figure(input int slot, input int k);
       case (k)
         1: return 8;
@@ -1264,19 +1269,25 @@ module steppe_tfu_tb;
 
     // Lone slot at small k against the specification's figures
     static task automatic check_lone_slot_figures();
-      int slots [2];
       int over;
       bit done;
       phase = "ksizes lone slot";
-      note($sformatf("%0d box quads on slot %0d alone and on slot %0d alone at each k from 1 to %0d", LONE_QUADS, LONE_NEAR_SLOT,
-                     LONE_FAR_SLOT, LONE_CHECK_SIZES));
+      note($sformatf("%0d box quads on every slot alone at each k from 1 to %0d, and on slots %0d and %0d up to k = %0d",
+                     LONE_QUADS, LONE_EVERY_SLOT_SIZES, LONE_NEAR_SLOT, LONE_FAR_SLOT, LONE_CHECK_SIZES));
       ports_at_full_rate();
-      slots = '{LONE_NEAR_SLOT, LONE_FAR_SLOT};
       over = 0;
       for (int k = 1; k <= LONE_CHECK_SIZES; k++) begin
-        foreach (slots[i]) begin
-          lone_slot_step(slots[i], k, lone_slot_figure(slots[i], k), "specified", "the specification's lone-slot figure of",
-                         done, over);
+        for (int slot = 0; slot < 8; slot++) begin
+          // Hold slices 1 and 4 to the table, and the other slots to its figures at small k
+          if (slot == LONE_NEAR_SLOT || slot == LONE_FAR_SLOT) begin
+            lone_slot_step(slot, k, lone_slot_figure(slot, k), "specified", "the specification's lone-slot figure of",
+                           done, over);
+          end else if (k <= LONE_EVERY_SLOT_SIZES) begin
+            lone_slot_step(slot, k, lone_slot_figure(slot, k), "as slices 1 and 4",
+                           "the lone-slot figure of slices 1 and 4 in the specification,", done, over);
+          end else begin
+            continue;
+          end
           if (!done) begin
             return;
           end
@@ -2687,7 +2698,7 @@ module steppe_tfu_tb;
     // Watchdog
     case (test_name)
       "sustained", "regs": watchdog_cycles = 6000;
-      "ksizes": watchdog_cycles = 10000;
+      "ksizes": watchdog_cycles = 12000;
       "lone_slot": watchdog_cycles = bench::lone_slot_all_limits();
       "fills": watchdog_cycles = 20000;
       "bist": watchdog_cycles = 20000;
