@@ -14,10 +14,10 @@ Outline
 -------
 
 The long leg runs along the bottom of the L and the short leg up its left side. The notch at the upper right
-holds the texture L1. The outline of the current floorplan (run top-route-17) is the polygon (0, 0),
-(684.018, 0), (684.018, 157.950), (123.606, 157.950), (123.606, 586.440) and (0, 586.440) um. The long leg is
-157.950 um high, the short leg 123.606 um wide, and the notch 560.412 x 428.490 um. The bounding box is
-401,131 um2, against the specification's goal of at most 430,000 um2.
+holds the texture L1. The outline of the current floorplan (run top-route-27) is the polygon (0, 0),
+(684.126, 0), (684.126, 158.490), (123.714, 158.490), (123.714, 588.600) and (0, 588.600) um. The long leg is
+158.490 um high, the short leg 123.714 um wide, and the notch 560.412 x 430.110 um. The bounding box is
+402,677 um2, against the specification's goal of at most 430,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +32,10 @@ holds the texture L1. The outline of the current floorplan (run top-route-17) is
    * - Short leg
      - Slices s5 (R0), s6 (MX) and s7 (R0) above s0, and the 24 um register file strip at the top.
    * - Channels
-     - 5.994 um between the long leg's slices and 11.880 um between the short leg's, against the limit of
+     - 5.886 um between the long leg's slices and 11.880 um between the short leg's, against the limit of
        12 um (run top-route-13).
    * - Slice
-     - 123.606 x 123.660 um (run signoff-05).
+     - 123.714 x 124.200 um (run signoff-10).
 
 The slices route their signals on M1 to M6 and the top on M1 to M7, over a slice only on M7. M8 and M9 over the
 whole L carry the power mesh and the straps under the bumps. Route nothing of the shader core over the L.
@@ -56,21 +56,21 @@ supply shape is in the way, except the fill pins and the request pins, which sta
      - Layers
    * - ``req_valid``, ``req_ready``, ``req_data[63:0]``
      - 66
-     - Notch's vertical edge (x = 123.606 um), at the end of the s0/s5 channel
+     - Notch's vertical edge (x = 123.714 um), at the end of the s0/s5 channel
      - M4, M6
    * - ``fill_valid``, ``fill_ready``, ``fill_slot[2:0]``, ``fill_grant_valid``, ``fill_grant_slot[2:0]``,
        ``fill_data[511:0]``
      - 521
-     - Notch's horizontal edge (y = 157.950 um) above s1, spread over the free M7 tracks that run clear of the
-       straps, from x = 130.192 to 252.624 um and at least 0.192 um apart (run top-route-17)
+     - Notch's horizontal edge (y = 158.490 um) above s1, spread over the free M7 tracks that run clear of the
+       straps, from x = 130.192 to 252.688 um and at least 0.192 um apart (run top-route-27)
      - M7
    * - ``res_valid``, ``res_ready``, ``res_data[63:0]``
      - 66
-     - Right edge of the long leg (x = 684.018 um)
+     - Right edge of the long leg (x = 684.126 um)
      - M4, M6
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - 115
-     - Top edge of the short leg (y = 586.440 um)
+     - Top edge of the short leg (y = 588.600 um)
      - M5, M3
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - 16
@@ -395,22 +395,23 @@ so every figure below is an estimate.
      - Share
      - Measured, VDD and VSS
      - Run
-   * - Slice, at the virus power
+   * - Slice, at the virus power, 17.76 mW
      - 0.5%
-     - 0.450%, 0.355%
-     - signoff-05
-   * - Top, at the virus power, 300.0 mW
+     - 0.375%, 0.357%
+     - signoff-10
+   * - Top, at the virus power, 297.3 mW
      - 1.9%
-     - 2.27%, 2.12% (fails), on the 118.5 um slice's floorplan
-     - top-signoff-02
+     - 1.39%, 1.70%
+     - top-signoff-06
    * - Flat, all eight placements, at 1.25 times the virus power
      - 3%
-     - 3.06% (fails), 2.46%, on the 118.5 um slice's floorplan
-     - checks-03
+     - 2.21%, 1.91%
+     - checks-05
 
-In both failing runs the worst VDD drop lay at the die's left edge, about 7 um from the first VDD strap. The
-top's grid now has a strap of each net near every vertical edge where rows end, and its drop has not been
-measured since.
+The slice's figure reads the memories' run-time Liberty, which charges each access its energy on enabled cycles
+alone (make memory-power). The top's and the flat figures come from runs that read the kit's memory views, which
+charge every memory 2.85 mW in every cycle (35.53 mW a slice against 17.76 mW), so they overstate the drop; they
+are measured again once the top is laid out on the present RTL.
 
 Slice port budgets
 ------------------

@@ -152,19 +152,20 @@ busy whenever the beats arrive in time.
 
 For a lone slot they do not arrive in time at small k. Two loops start at a quad's last read. A set is granted
 again only then, and the grant, the beats, the bank writes and the window's completion take about 9 cycles for a
-one-beat window on slice 1, 11 on slice 4, and 16 and 20 for a four-beat window, since slice 4's fill credits come
-back in seven cycles. The quad's pixel slots drain only when its pops arrive from the far end of the long leg, so
-the quad after next can start its pixel 0 about 12 cycles after the read. With L the longer loop and F the filter
-time, two sets and two places for each finished pixel give a quad every max(F, (F + L) / 2) cycles. The
-lone_slot bench run (run bench-03) measures it on slices 1 and 4:
+one-beat window on slices 0, 1 and 5 and 11 on the others, and 16 and 20 for a four-beat window, since the other
+slices' fill credits come back in seven cycles. The quad's pixel slots drain only when its pops arrive from the far
+end of the long leg, so the quad after next can start its pixel 0 about 12 cycles after the read. With L the longer
+loop and F the filter time, two sets and two places for each finished pixel give a quad every max(F, (F + L) / 2)
+cycles. The lone_slot bench run measures it on slices 1 and 4 at every k, and the ksizes run holds every slice to
+these figures at k = 1 to 3 (run bench-03):
 
 .. list-table::
    :header-rows: 1
 
    * - k
      - 4 k ceil(k/4)
-     - Lone slot, slice 1
-     - Lone slot, slice 4
+     - Lone slot, slices 0, 1 and 5
+     - Lone slot, other slices
    * - 1
      - 4
      - 8
@@ -354,10 +355,10 @@ The pipeline to the slices has one register on each leg after the hub register. 
 or a weight word reaches slices 0, 1 and 5 straight from the hub register and the other five slices one cycle
 later. Each slice's ``out_done`` and ``fill_credit`` return to the hub over the same number of registers.
 
-A slot is freed when the slice reads its quad's last tap group, which releases the footprint set, rather than
-when its fourth pixel has been popped. At k = 5 the pops of eight slices would otherwise delay the next window
-enough to give 43 cycles per eight quads instead of 40. The slice announces the quad on ``out_done`` in the cycle
-after that read. A slot then holds at most four requests whose pops have not started, two announced and two in the footprint
+A slot is freed when the slice reads its quad's last tap group, which releases the footprint set, rather than when
+its fourth pixel has been popped. At k = 5 the pops of eight slices would otherwise delay the next window enough to
+give 43 cycles per eight quads instead of 40. The slice announces the quad on ``out_done`` in the cycle after that
+read. A slot then holds at most four requests whose pops have not started, two announced and two in the footprint
 sets, so the order queue has 32 entries and needs no full check. The grant
 registers feed a relay of two registers that carries the slot and mode to the order queue at the far end of the
 long leg, where result ordering reads it.
@@ -414,12 +415,13 @@ slots, or three of slices 0, 1 and 5, keep the port at one beat a cycle. The sus
 Result ordering
 ~~~~~~~~~~~~~~~
 
-Each ``out_done`` pulse announces a quad whose last tap group the slice has read, and result ordering counts up
-to two announced quads a slice. It takes the slot at the head of the order queue, waits until that slice has an
+Each ``out_done`` pulse announces a quad whose last tap group the slice has read, and result ordering counts up to
+two announced quads a slice. It takes the slot at the head of the order queue, waits until that slice has an
 announced quad and the result buffer has room for four pixels, and sends four ``out_pop`` pulses. The first pop
 reaches the slice ten cycles after ``out_done``. Pixel 3 lands in its accumulator five cycles after its read and
 moves into its slot the cycle after, unless the slot still holds the quad before's pixel 3. Each pop comes four
-pops after the same pixel's pop of the quad before, so it always finds its pixel in the slot. A slice drives ``out_pixel`` and ``out_wsum`` only in the cycle after a pop and zero in
+pops after the same pixel's pop of the quad before, so it always finds its pixel in the slot. A slice drives
+``out_pixel`` and ``out_wsum`` only in the cycle after a pop and zero in
 every other cycle, and one slice is popped a cycle, so the eight slices merge on a pipelined OR bus along the
 spine. The bus has four registers, and each slice joins it at the register nearest to it. The pops to each slice
 are delayed by its distance, so every slice's pixel reaches the last register at the same time.
@@ -745,8 +747,8 @@ The L grows with the slice. The first outline, about 650 x 540 um, was derived f
 top-ir-01 placed it at 649.944 x 539.920 um around a 112 um stand-in for the slice. The long leg holds s0, four
 channels and slices, and the 42 um normalizer region, so with the 118 um slice it becomes about
 118 + 4 x (12 + 118) + 42 = 680 um long. Routed, that slice filled 57.5%, and the outline is now sized for the
-routed content, as section Area and outline derives: a slice of 123.606 x 123.660 um and an L of
-684.018 x 586.440 um.
+routed content, as section Area and outline derives: a slice of 123.714 x 124.200 um and an L of
+684.126 x 588.600 um.
 
 Routing and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -822,7 +824,9 @@ Memory power for IR is 2.0 mW a 128x64 and 3.0 mW a 256x64 accessed every cycle,
 These figures come from an abstract model and are estimates. They are applied by activity. The idle figure is
 added to each instance, and a run-time copy of each memory's Liberty carries only the access energy, 1.85 mW
 and 2.8 mW at one access a cycle, which is 1.75 pJ and 2.64 pJ an access at 1.06 GHz. The virus run's activity
-then sets each memory's figure, and nothing is counted twice.
+then sets each memory's figure, and nothing is counted twice. The copy is written by make memory-power
+(flow/scripts/memory_power.py), and both levels' sign-off configurations read it. In the slice's virus run the
+memories draw 10.66 mW in all, and the slice 17.76 mW (run signoff-10).
 
 The following estimate for the virus workload (31x31 kernels) rests on the abstract memory model and on the
 schedule, not on a run. A slice reads at most three banks and the weight memory each cycle. It writes four banks
@@ -894,16 +898,17 @@ replicated in each normalizer channel, synthesizes flat to 44,510 cells (run top
 estimate, and the top's planned size is corrected to this figure. The sign-off limits keep their ceiling of 32,000
 cells, twice the requirements' estimate, and the size check accepts up to one and a half times it, 48,000 cells.
 The check passed at 44,548 cells on the RTL before the replication (run top-signoff-02). With the spine flags and
-the reciprocal held apart (see RTL freeze), the RTL of commit 46002bb synthesizes flat to 44,636 cells.
+the reciprocal held apart and the longer order queue of the lone slot's output path (see RTL freeze), the RTL of
+commit d6e1c0b synthesizes flat to 44,856 cells (run top-route-27).
 
 The table gives the planned size by unit. It comes from a synthesis made for it with the flow's own steps and
 settings (the 600 ps target of the top's synthesis), in which the hierarchy is kept. Each unit is then mapped
-within its own boundary, so the units add up to 50,175 cells, 12% more than the flat netlist of the same RTL
-(44,636 cells). Use the table for each unit's share and the flat figure for the top's size.
+within its own boundary, so the units add up to 50,427 cells, 12% more than the flat netlist of the same RTL
+(44,856 cells). Use the table for each unit's share and the flat figure for the top's size.
 
 .. begin generated unit sizes
 
-.. list-table:: The top's cells by unit, generated by scripts/unit_sizes.py (make unit-sizes): synthesis of the top RTL of commit 46002bb with the hierarchy kept and the slices as black boxes
+.. list-table:: The top's cells by unit, generated by scripts/unit_sizes.py (make unit-sizes): synthesis of the top RTL of commit d6e1c0b with the hierarchy kept and the slices as black boxes
    :header-rows: 1
 
    * - Unit
@@ -914,26 +919,26 @@ within its own boundary, so the units add up to 50,175 cells, 12% more than the 
      - Cell area (um2)
    * - Normalizer
      - ``u_normalize``
-     - 24,529
-     - 48.9%
+     - 24,556
+     - 48.7%
      - 2,287
-     - 2,983
+     - 2,990
    * - Fill distribution
      - ``u_fill_dist``
-     - 10,591
-     - 21.1%
+     - 10,584
+     - 21.0%
      - 2,741
      - 1,381
    * - Result ordering
      - ``u_result_order``
-     - 2,969
-     - 5.9%
-     - 821
-     - 396
+     - 3,201
+     - 6.3%
+     - 861
+     - 427
    * - Result buffer
      - ``u_result_fifo``
      - 8,734
-     - 17.4%
+     - 17.3%
      - 1,871
      - 1,166
    * - Dispatch
@@ -974,10 +979,10 @@ within its own boundary, so the units add up to 50,175 cells, 12% more than the 
      - 4
    * - Top
      -
-     - 50,175
+     - 50,427
      - 100.0%
-     - 8,408
-     - 6,338
+     - 8,448
+     - 6,377
 
 .. end generated unit sizes
 
@@ -1214,9 +1219,10 @@ The routed slice of run signoff-02 had 4,157 um2 of cells (no fillers or taps), 
 memories, 7,801 um2 in all, which filled 57.5% of its 13,567 um2 core. The tree, repair, hold buffers and taps
 had grown the cells from the 3,575 um2 that the floorplan counted (the synthesized cells and the port buffers)
 to 4,210 um2, 1.18 times as much. The floorplan therefore sizes the core for 1.18 times its cells plus the
-memories at 53%: (1.18 x 3,575 + 3,591) / 0.53 = 14,736 um2, a core of 121.446 x 121.500 um and a die of
-123.606 x 123.660 um (15,285 um2) with the 1.08 um margin. The routed slice of run signoff-05 fills 52.5% of it.
+memories at 53%. With the output path of commit d6e1c0b the floorplan counts 3,590 um2, which gives
+(1.18 x 3,590 + 3,591) / 0.53 = 14,769 um2, rounded up on the row and site grid to a core of 121.554 x 122.040 um
+and a die of 123.714 x 124.200 um (15,365 um2) with the 1.08 um margin.
 
-The top's L is 684.018 x 586.440 um, a bounding box of 401,131 um2. The long leg's slices stay 129.6 um apart,
-twelve steps of the M7 straps, so its channels are 5.994 um wide. The short leg's channels are 11.880 um.
+The top's L is 684.126 x 588.600 um, a bounding box of 402,677 um2. The long leg's slices stay 129.6 um apart,
+twelve steps of the M7 straps, so its channels are 5.886 um wide. The short leg's channels are 11.880 um.
 

@@ -301,6 +301,17 @@ the basis of the later rows. DRC counts the detailed router's violations.
      - 0
      - as signoff-06
      - signoff-09.rst
+   * - signoff-10
+     - 640bdd8acdf4
+     - the slice from an empty build folder with the new output path and the memories' power copy (commit
+       e84aa3e), SIGNOFF FAIL on electrical alone (2 pins over 320 ps of slew)
+     - +12.6 ps
+     - 0.0 ps
+     - +3.6 ps (FF)
+     - 0
+     - 0
+     - 4,207 um2 of cells, 52.9% routed, 17.76 mW under the virus run
+     - signoff-10.rst
    * - route-07
      - 7eb3f5ded3e0
      - routed, filled, GDS
@@ -950,3 +961,13 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - 5,979 after the second iteration
      -
      - top-route-26.rst
+   * - top-route-27
+     - 5dbc7cb42acf
+     - the top on the slice of signoff-10 (commit e84aa3e): synthesis, floorplan and power grid, then stopped
+     -
+     -
+     -
+     -
+     -
+     - 44,856 cells at synthesis, L of 684.126 x 588.600 um
+     - top-route-27.rst

@@ -80,13 +80,13 @@ mended RTL:
 Before the mend 8 of the 62 measurements were over, after it 5: k = 1 and 2 on both slices and k = 4 on slice 4.
 A scratch run of the bench's lone-slot step on all eight slots at k = 1 to 5 gave 8, 10 and 12 cycles at k = 1 to
 3 on every slice, 16 at k = 4 on slices 0, 1 and 5, which need no leg register, 18 on the others, and 40 at k = 5.
-A review of the change added two checks to the sign-off runs. The backpressure run fills the order queue to its
-32 entries behind a held result port (the runs had reached 21; with a 31-entry queue it fails), and the ksizes run
+A review of the change added two checks to the sign-off runs. The backpressure run fills the order queue to its 32
+entries behind a held result port (the runs had reached 21; with a 31-entry queue it fails), and the ksizes run
 holds a lone slot to the specification's figures at k = 1 to 5 on slices 1 and 4 and at k = 1 to 3 on the other
-slices, which catches a mutant that frees pixel 0's slot one pop late on any slice (8.5, 10.5 and 12.5 cycles).
-The top's mutant draw (signoff run --only mutants, 4 threads) then catches 29 of 30 and 20 of 20, the one
-survivor being the known survivor 25. The twelve runs of the sign-off bench pass on the mended RTL as before, with ``cycles_per_8_quads`` 256 and the
-k = 5 and k = 31 figures at 40 and 992.
+slices, which catches a mutant that frees pixel 0's slot one pop late on any slice (8.5, 10.5 and 12.5 cycles). The
+top's mutant draw (signoff run --only mutants, 4 threads) then catches 29 of 30 and 20 of 20, the one survivor
+being the known survivor 25. The twelve runs of the sign-off bench pass on the mended RTL as before, with
+``cycles_per_8_quads`` 256 and the k = 5 and k = 31 figures at 40 and 992.
 
 What is left
 ------------
