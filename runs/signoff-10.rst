@@ -21,10 +21,22 @@ set 0. Their net runs about 160 um from an AO21x2 at (51.4, 107.5) um down to th
 on the global route's estimate, where the net stayed under the 320 ps limit; on the extracted wires it is 356 ps
 and 345 ps. The flow's own extraction reads the same two pins.
 
-Fix. The hold stage on the routed slice (flow/scripts/route_hold.tcl) now counts slew misses on the extracted wires
-as it counts hold misses, runs repair_design with a 10% slew margin when there are any, and repairs hold only when
-hold misses. It inserted two buffers on that net and routed 21 nets again around them. Run signoff-11 is the sign-off
-of that database.
+A fix was tried and taken back. The hold stage on the routed slice (flow/scripts/route_hold.tcl) was made to count
+slew misses on the extracted wires as it counts hold misses, and to run repair_design with a 10% slew margin when
+there are any (commit 217678d). On this routed slice it inserted two buffers on the net, legalized them, and
+removed the wires of the 21 nets on and beside them. The incremental detailed route then found 306 violations in
+its first iteration and 253 in its third, about 15 minutes an iteration, and stopped there:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin accumulator.g_pixel\[3\].stored\[74\]_reg/SI does not have access point
+   Error: route_hold.tcl, 117 DRT-1231
+
+That is the failure for which the stage already keeps a routed slice without hold misses as it is (run route-07):
+a cell added beside routed flops covers a neighbour's access point. The stage was returned to commit e84aa3e's,
+so that make builds the slice to its end again, and the miss stays open in signoff/pending. The repair has to move
+ahead of the detailed route, for example a tighter slew target for the bank data nets at the global route's repair,
+or the buffers placed in the hold band before the route.
 
 Power under the virus run, at TT between 4,365 and 4,848 ns, with the memories' run-time Liberty:
 

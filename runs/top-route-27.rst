@@ -3,8 +3,9 @@ top-route-27: the top on the slice with the new output path
 
 The top flow of commit e84aa3e on the slice views of signoff-10, started by make top-route-global once the views
 were written, in the build folder of signoff-10. It was stopped in its power grid stage after 20 minutes, when the
-slice's sign-off found two slew misses and the slice's hold stage was changed to repair them (signoff-10), since
-the new slice views change every top stage's inputs.
+slice's sign-off found two slew misses and a repair in the slice's hold stage was tried (signoff-10), since new
+slice views would change every top stage's inputs. The repair failed and was taken back, so signoff-10's views
+stand.
 
 What it reached:
 
@@ -25,4 +26,4 @@ What it reached:
 - Bumps: make top-sources on its power grid writes the same 30 VDD and 30 VSS pads and feed points as before;
   only the floorplan line in the header of signoff/steppe_tfu.sources.toml changes.
 
-Nothing was timed or routed. The next run starts from synthesis on the slice of signoff-11.
+Nothing was timed or routed. The next run starts again from synthesis on the slice views of signoff-10, or of a later slice run if its slew repair changes them.

@@ -17,46 +17,35 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-# Keep the routed slice when hold and slew are met at every corner
+# Keep the routed slice when hold is met at every corner
 # Repair against the margin adds buffers beside routed flops, and twice the router then found no access point
-# on a neighbour's scan enable (DRT-1231, run route-07). With no hold or slew miss on the routed wires the stage
-# keeps the routed database as it is, and the margin to flat timing is left to the flat timing check.
+# on a neighbour's scan enable (DRT-1231, run route-07). With no hold miss on the routed wires the stage keeps
+# the routed database as it is, and the margin to flat timing is left to the flat timing check.
 set hold [worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-puts [format "route_hold: worst hold %.1f ps, %d pins over their slew limit" $hold $slew_misses]
-if {$hold >= 0 && $slew_misses == 0} {
+if {$hold >= 0} {
   puts [format "route_hold: hold met on the routed wires, worst %.1f ps, nothing repaired" $hold]
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file mtime $::env(STAGE_OUTPUT) [clock seconds]
   exit
 }
 
-# Note the cells and their masters before repair
+# Note the cells before repair
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] 1
 }
 
-# Repair slew, then hold, with the routed parasitics
-# Repair on estimated wires leaves a long net now and then over sign-off's 320 ps at SS once it is routed
-# (two bank data inputs at 356 and 345 ps in run signoff-10), so slew is repaired again here with a margin.
+# Repair hold with the routed parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
-set slew_margin 10
-if {$slew_misses > 0} {
-  repair_design -slew_margin $slew_margin
-}
-if {$hold < 0} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
-# Legalize the new and resized cells alone
+# Legalize the new buffers alone
 # Every other placed cell is locked, so that no routed cell moves.
 set locked {}
 set added {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before [$inst getName]]} {
     lappend added $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -110,7 +99,7 @@ foreach inst $touched {
     }
   }
 }
-puts "route_hold: [llength $added] cells added or resized, [llength $touched] cells on and beside them, [dict size $ripped] nets to route again"
+puts "route_hold: [llength $added] buffers added, [llength $touched] cells on and beside them, [dict size $ripped] nets to route again"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
