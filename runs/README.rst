@@ -963,10 +963,11 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - top-route-26.rst
    * - top-route-27
      - 5dbc7cb42acf
-     - the top on the slice of signoff-10 (commit e84aa3e): synthesis, floorplan and power grid, then stopped
-     -
-     -
-     -
+     - the top on the slice of signoff-10 (commit e84aa3e): through the tree and its repair, stopped in the
+       global route
+     - +10.8 ps
+     - 0.0 ps
+     - -5.5 ps
      -
      -
      - 44,856 cells at synthesis, L of 684.126 x 588.600 um

@@ -2,10 +2,10 @@ top-route-27: the top on the slice with the new output path
 ===========================================================
 
 The top flow of commit e84aa3e on the slice views of signoff-10, started by make top-route-global once the views
-were written, in the build folder of signoff-10. It was stopped in its power grid stage after 20 minutes, when the
+were written, in the build folder of signoff-10. It was stopped in its global route after 35 minutes, when the
 slice's sign-off found two slew misses and a repair in the slice's hold stage was tried (signoff-10), since new
 slice views would change every top stage's inputs. The repair failed and was taken back, so signoff-10's views
-stand.
+stand and the stages up to the tree are valid for them.
 
 What it reached:
 
@@ -23,7 +23,12 @@ What it reached:
      floorplan: channel s0/s5 11.880 um
 
 - Fill pins: 521 on M7 at y = 158.490 um, from x = 130.192 to 252.688 um, at least 0.192 um apart.
+- Placement: -18.8 ps at SS on the ideal-clock estimate (TNS -18.9 ps), against -140.2 ps on top-route-26.
+- Tree and its repair: 3 of 8,183 registers more than 30 ps from the slices' latency; setup +10.8 ps and hold
+  -5.5 ps at SS after repair (top-route-26: +6.2 ps and +8.9 ps), with 956 buffers on 609 nets and 24 hold
+  buffers. Stage times in seconds: synthesis 50, power grid 272, global placement 574, detailed placement 100,
+  tree 214, its repair 302.
 - Bumps: make top-sources on its power grid writes the same 30 VDD and 30 VSS pads and feed points as before;
   only the floorplan line in the header of signoff/steppe_tfu.sources.toml changes.
 
-Nothing was timed or routed. The next run starts again from synthesis on the slice views of signoff-10, or of a later slice run if its slew repair changes them.
+Nothing was routed. The next run goes on from the tree stage's database on the slice views of signoff-10, or starts again from synthesis if a later slice run changes them.
