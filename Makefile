@@ -153,7 +153,7 @@ ROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
 
 $(SLICE)/7_1_grt.stamp: $(SLICE)/6_cts.odb FORCE
 	@$(STAMP) $@ "$(TOOL_VERSIONS) $(DONT_USE) $(ROUTE_SETTINGS) $(REPAIR_CORNERS) $(SETUP_MARGIN_PS) \
-	  $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(FF_LIBS)" $< $(SLICE_SDC) flow/scripts/global_route.tcl flow/scripts/constraints.tcl \
+	  $(HOLD_MARGIN_PS) $(REPAIR_MAX_FANOUT) $(SLEW_MARGIN_PCT) $(FF_LIBS)" $< $(SLICE_SDC) flow/scripts/global_route.tcl flow/scripts/constraints.tcl \
 	  $(TCL_INPUTS)
 
 $(SLICE)/7_1_grt.odb: $(SLICE)/7_1_grt.stamp

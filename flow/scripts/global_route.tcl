@@ -23,8 +23,10 @@ report_worst_slack -min
 report_tns
 
 # Repair on the routed estimate and route the changed nets again
+# Slew is repaired to a margin below the limit, since the detailed route's wires come out slower than these
+# estimates (SLEW_MARGIN_PCT).
 set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
@@ -34,9 +36,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # Repair once more on the new routes
 # Repair judges the nets that it changes by their Steiner trees. Their routes and the cells that legalization
 # moved cost 44 ps of setup in run route-02, so a second round repairs that.
+# The timing repair resizes drivers and the new routes differ, so slew is repaired to the margin once more.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
@@ -54,6 +58,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 utl::teeFileBegin $reports/global_route_area.txt
 report_design_area
 utl::teeFileEnd
