@@ -35,7 +35,7 @@ holds the texture L1. The outline of the current floorplan (run top-route-27) is
      - 5.886 um between the long leg's slices and 11.880 um between the short leg's, against the limit of
        12 um (run top-route-13).
    * - Slice
-     - 123.714 x 124.200 um (run signoff-10).
+     - 123.714 x 124.200 um (run signoff-11).
 
 The slices route their signals on M1 to M6 and the top on M1 to M7, over a slice only on M7. M8 and M9 over the
 whole L carry the power mesh and the straps under the bumps. Route nothing of the shader core over the L.
@@ -395,10 +395,10 @@ so every figure below is an estimate.
      - Share
      - Measured, VDD and VSS
      - Run
-   * - Slice, at the virus power, 17.76 mW
+   * - Slice, at the virus power, 17.77 mW
      - 0.5%
      - 0.375%, 0.357%
-     - signoff-10
+     - signoff-11
    * - Top, at the virus power, 297.3 mW
      - 1.9%
      - 1.39%, 1.70%
@@ -410,7 +410,7 @@ so every figure below is an estimate.
 
 The slice's figure reads the memories' run-time Liberty, which charges each access its energy on enabled cycles
 alone (make memory-power). The top's and the flat figures come from runs that read the kit's memory views, which
-charge every memory 2.85 mW in every cycle (35.53 mW a slice against 17.76 mW), so they overstate the drop; they
+charge every memory 2.85 mW in every cycle (35.53 mW a slice against 17.77 mW), so they overstate the drop; they
 are measured again once the top is laid out on the present RTL.
 
 Slice port budgets

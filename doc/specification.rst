@@ -826,7 +826,7 @@ added to each instance, and a run-time copy of each memory's Liberty carries onl
 and 2.8 mW at one access a cycle, which is 1.75 pJ and 2.64 pJ an access at 1.06 GHz. The virus run's activity
 then sets each memory's figure, and nothing is counted twice. The copy is written by make memory-power
 (flow/scripts/memory_power.py), and both levels' sign-off configurations read it. In the slice's virus run the
-memories draw 10.66 mW in all, and the slice 17.76 mW (run signoff-10).
+memories draw 10.66 mW in all, and the slice 17.77 mW (run signoff-11).
 
 The following estimate for the virus workload (31x31 kernels) rests on the abstract memory model and on the
 schedule, not on a run. A slice reads at most three banks and the weight memory each cycle. It writes four banks

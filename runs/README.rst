@@ -312,6 +312,17 @@ the basis of the later rows. DRC counts the detailed router's violations.
      - 0
      - 4,207 um2 of cells, 52.9% routed, 17.76 mW under the virus run
      - signoff-10.rst
+   * - signoff-11
+     - 640bdd8acdf4
+     - the slice of signoff-10 routed again with a 20% slew margin at the global route's repair (commit fbac573),
+       SIGNOFF PASS
+     - +11.8 ps
+     - 0.0 ps
+     - +4.2 ps (FF)
+     - 0
+     - 0
+     - 4,211 um2 of cells, 52.9% routed, 17.77 mW under the virus run
+     - signoff-11.rst
    * - route-07
      - 7eb3f5ded3e0
      - routed, filled, GDS

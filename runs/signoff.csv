@@ -24,15 +24,15 @@ tfu_slice,bench_cycles_per_8_quads_k5,40
 tfu_slice,bench_cycles_per_8_quads_virus,992
 tfu_slice,bench_virus_from_ns,4365
 tfu_slice,bench_virus_to_ns,4848
-tfu_slice,cell_area_um2,4206.97
+tfu_slice,cell_area_um2,4210.72
 tfu_slice,core_area_um2,14834.5
 tfu_slice,die_area_um2,15365.3
 tfu_slice,excepted_endpoints,0
 tfu_slice,exceptions,1
-tfu_slice,hold_slack_ns,0.003618
+tfu_slice,hold_slack_ns,0.004208
 tfu_slice,period_ns,0.943
-tfu_slice,power_mw,17.758
-tfu_slice,setup_slack_ns,0.012598
+tfu_slice,power_mw,17.7675
+tfu_slice,setup_slack_ns,0.011756
 tfu_slice,synth_cells,23903
 tfu_slice,timed_endpoints,19719
-tfu_slice,wire_length_um,219417
+tfu_slice,wire_length_um,219449
