@@ -42,7 +42,10 @@ TOP_PLANNED_CELLS ?= 16000
 # The spine along the long leg's outer edge, the normalizer region at its right end and the register file
 # strip at the top of the short leg, in um. Each channel between two slices is as wide as the specification's
 # limit allows with the slices' pins on the top's tracks.
-TOP_SPINE ?= 32
+# At 32 um the spine's global routes used more than 90% of the tracks in 102 bins of 5.7 um, up to 122% beside
+# s2's pins, and the detailed route still had 3,389 violations after seven iterations, nearly all of them in
+# the spine under s2 (run top-route-28). 41 um gives it about 28% more tracks.
+TOP_SPINE ?= 41
 TOP_NORMALIZER_WIDTH ?= 42
 TOP_AHB_HEIGHT ?= 24
 TOP_CHANNEL_LIMIT := 12
