@@ -45,7 +45,7 @@ The last column names the testbench run or the flow step that covers each case.
      - The spine ran between s0 and s5, a gap of 24 to 32 um between partitions against the 12 um limit. At
        24 um it had about 600 usable tracks for about 750 nets.
      - High
-     - The spine moves to the outer edge of the long leg, about 32 um wide, with the long-leg slices placed MX.
+     - The spine moves to the outer edge of the long leg, 41 um wide, with the long-leg slices placed MX.
        The short leg is reached on M7 over s0 and s5.
      - Floorplan check in CI (gaps between partitions), global route of the top with slice abstracts
    * - DR-5

@@ -14,10 +14,10 @@ Outline
 -------
 
 The long leg runs along the bottom of the L and the short leg up its left side. The notch at the upper right
-holds the texture L1. The outline of the current floorplan (run top-route-27) is the polygon (0, 0),
-(684.126, 0), (684.126, 158.490), (123.714, 158.490), (123.714, 588.600) and (0, 588.600) um. The long leg is
-158.490 um high, the short leg 123.714 um wide, and the notch 560.412 x 430.110 um. The bounding box is
-402,677 um2, against the specification's goal of at most 430,000 um2.
+holds the texture L1. The outline of the current floorplan (run top-route-29) is the polygon (0, 0),
+(684.126, 0), (684.126, 167.400), (123.714, 167.400), (123.714, 597.510) and (0, 597.510) um. The long leg is
+167.400 um high, the short leg 123.714 um wide, and the notch 560.412 x 430.110 um. The bounding box is
+408,772 um2, against the specification's goal of at most 430,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ holds the texture L1. The outline of the current floorplan (run top-route-27) is
    * - Region
      - Content
    * - Long leg
-     - Slices s0 to s4, placed MX with their pins facing down into the 32 um spine along the bottom edge. The
+     - Slices s0 to s4, placed MX with their pins facing down into the 41 um spine along the bottom edge. The
        hub, where ``clk`` enters, lies in the spine below s0. The 42 um normalizer region is at the right end.
        A 2.16 um strip without rows runs over the slices along the notch's horizontal edge, for the fill pins'
        wires only.
@@ -33,7 +33,7 @@ holds the texture L1. The outline of the current floorplan (run top-route-27) is
      - Slices s5 (R0), s6 (MX) and s7 (R0) above s0, and the 24 um register file strip at the top.
    * - Channels
      - 5.886 um between the long leg's slices and 11.880 um between the short leg's, against the limit of
-       12 um (run top-route-13).
+       12 um (run top-route-29).
    * - Slice
      - 123.714 x 124.200 um (run signoff-11).
 
@@ -61,8 +61,8 @@ supply shape is in the way, except the fill pins and the request pins, which sta
    * - ``fill_valid``, ``fill_ready``, ``fill_slot[2:0]``, ``fill_grant_valid``, ``fill_grant_slot[2:0]``,
        ``fill_data[511:0]``
      - 521
-     - Notch's horizontal edge (y = 158.490 um) above s1, spread over the free M7 tracks that run clear of the
-       straps, from x = 130.192 to 252.688 um and at least 0.192 um apart (run top-route-27)
+     - Notch's horizontal edge (y = 167.400 um) above s1, spread over the free M7 tracks that run clear of the
+       straps, from x = 130.192 to 252.688 um and at least 0.192 um apart (run top-route-29)
      - M7
    * - ``res_valid``, ``res_ready``, ``res_data[63:0]``
      - 66
@@ -70,7 +70,7 @@ supply shape is in the way, except the fill pins and the request pins, which sta
      - M4, M6
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - 115
-     - Top edge of the short leg (y = 588.600 um)
+     - Top edge of the short leg (y = 597.510 um)
      - M5, M3
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - 16
@@ -379,8 +379,8 @@ whole L:
        on M6.
 
 The feed points are written by flow/top/sources.py to signoff/steppe_tfu.sources.toml, which the IR analysis
-reads. The committed copy was written on the earlier L of 678.888 x 567 um, with 30 pads a rail. ``make
-top-sources`` writes it again for the current floorplan, and no run has recorded the pad count there.
+reads. The committed copy was written by ``make top-sources`` on the current L of 684.126 x 597.510 um
+(run top-route-29), with 30 pads a rail.
 
 The limit is a 3% static drop at 1.25 times the power-virus power, which is 2.4% at the virus power. The drops of
 the two levels add, so the block shares the 2.4% as 0.5% in the slice, from its M6 pins down, and 1.9% in the

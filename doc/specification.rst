@@ -748,13 +748,13 @@ top-ir-01 placed it at 649.944 x 539.920 um around a 112 um stand-in for the sli
 channels and slices, and the 42 um normalizer region, so with the 118 um slice it becomes about
 118 + 4 x (12 + 118) + 42 = 680 um long. Routed, that slice filled 57.5%, and the outline is now sized for the
 routed content, as section Area and outline derives: a slice of 123.714 x 124.200 um and an L of
-684.126 x 588.600 um.
+684.126 x 597.510 um.
 
 Routing and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A slice has all its signal pins on its top edge, on M3 and M5. The top may route only M7 over a slice, and M7
-runs vertically. The long leg therefore has a spine, a top-level strip of about 32 um along its outer edge that
+runs vertically. The long leg therefore has a spine, a top-level strip of 41 um along its outer edge that
 carries the fill, result, weight and command buses on M2, M4 and M6. The long-leg slices are placed MX, with
 their pins down into the spine. The short leg is reached on M7 over s0 and s5, and the wires drop straight onto
 the pins in the s5/s6 channel and the AHB strip, so no bus runs along a channel.
@@ -887,8 +887,10 @@ Budgets
    * - Fill pins
      - 521 on M7 (64 nm pitch) over s1, one on every third track.
    * - Spine
-     - About 750 nets in 32 um. M4 gives 666 tracks and M6 500. At the 69% of tracks found usable in a 24 um
-       strip (600 of 875), that is about 800 tracks, with M2 in reserve.
+     - About 750 nets in 41 um. M4 gives 855 tracks and M6 641. At the 69% of tracks found usable in a 24 um
+       strip (600 of 875), that is about 1,030 tracks, with M2 in reserve. At 32 um (about 800 tracks) the
+       spine's global routes used more than 90% of the tracks in 102 bins, and the detailed route did not
+       converge beside s2's pins (run top-route-28).
 
 Top size
 ~~~~~~~~
@@ -1104,7 +1106,7 @@ register launching and the spine flop capturing.
    * - Spine flop clock to output
      - 60 ps
      -
-   * - Wire and repeaters to the slice pin, up to 32 um of spine and channel
+   * - Wire and repeaters to the slice pin, up to 41 um of spine and channel
      - 50 ps
      -
    * - Clock arrival difference between the levels, which the top's clock tree must hold
@@ -1223,6 +1225,7 @@ memories at 53%. With the output path of commit d6e1c0b the floorplan counts 3,5
 (1.18 x 3,590 + 3,591) / 0.53 = 14,769 um2, rounded up on the row and site grid to a core of 121.554 x 122.040 um
 and a die of 123.714 x 124.200 um (15,365 um2) with the 1.08 um margin.
 
-The top's L is 684.126 x 588.600 um, a bounding box of 402,677 um2. The long leg's slices stay 129.6 um apart,
-twelve steps of the M7 straps, so its channels are 5.886 um wide. The short leg's channels are 11.880 um.
+The top's L is 684.126 x 597.510 um, a bounding box of 408,772 um2, with a spine of 41.040 um, 38 rows. The long
+leg's slices stay 129.6 um apart, twelve steps of the M7 straps, so its channels are 5.886 um wide. The short leg's
+channels are 11.880 um.
 

@@ -983,3 +983,25 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      -
      - 44,856 cells at synthesis, L of 684.126 x 588.600 um
      - top-route-27.rst
+   * - top-route-28
+     - 5dbc7cb42acf
+     - top-route-27 continued on the slice of signoff-10: global route and its repair, detailed route stopped
+       after seven iterations, converging slowly in the spine under s2
+     - +10.4 ps
+     - 0.0 ps
+     - -48.4 ps
+     - 3
+     - 3,389 after the seventh iteration
+     - L of 684.126 x 588.600 um, 32 um spine
+     - top-route-28.rst
+   * - top-route-29
+     - 5dbc7cb42acf
+     - the top with a 41 um spine on the slice of signoff-11 (commit 2ab983a): global route and its repair,
+       detailed route started
+     - +9.9 ps
+     - 0.0 ps
+     - -55.1 ps
+     - 4
+     -
+     - L of 684.126 x 597.510 um (408,772 um2), 25 spine bins above 90% of their tracks (102 before)
+     - top-route-29.rst

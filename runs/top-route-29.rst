@@ -1,0 +1,45 @@
+top-route-29: the top with a 41 um spine on the slice of signoff-11
+====================================================================
+
+The top flow of commit 2ab983a on the slice views of signoff-11, from synthesis, by make top-route-global in a
+build folder of its own (four threads) beside top-route-28's detailed route, then make top-route in the project's
+build folder for the detailed route (eleven threads) and the stages after it. The one flow change is the spine:
+41 um instead of 32 (TOP_SPINE), after top-route-28's detailed route stalled there.
+
+This record holds the stages that had ended when it was written. The detailed route started at 02:37 and was
+still running.
+
+.. code-block:: text
+
+   synthesis             44,856 cells, 8,435 flops, 19 clock gates (as top-route-27)
+   floorplan             die polygon 0 0  684.126 0  684.126 167.4  123.714 167.4  123.714 597.51  0 597.51;
+                         slices of the long leg at y = 41.040 um; channels 5.886 um (long leg), 11.880 um
+   pins                  fill pins on M7 at y = 167.400 um, x = 130.192 to 252.688 um, 521 of 1,638 free tracks
+   bumps                 30 VDD and 30 VSS pads, as before (make top-sources)
+   placement             setup +31.2 ps on the ideal-clock estimate, TNS 0 (top-route-27: -18.8 ps)
+   tree and its repair   925 buffers on 583 nets, 10 hold buffers; setup +6.8 ps, hold -43.2 ps at SS
+   global route          920 s, overflow 4 (M3 3, M5 1), 1,515,481 um (top-route-28: 1,293 s, 3, 1,595,397 um)
+   setup on its routes   -218.4 ps, TNS -44,495.6 ps; after the clock balance -282.8 ps, TNS -23,300.5 ps
+   clock balance         two rounds; 892 of 8,183 registers more than 30 ps from the slices' mean after them
+   repair on its routes  495 buffers on 463 slew misses, 38 on setup, 295 cells resized;
+                         setup +9.9 ps, TNS 0; hold -55.1 ps (left to the routed stages)
+
+Stage times in seconds: synthesis 71, power grid 294, global placement 628, detailed placement 109, tree 227,
+its repair 353, global route 920, balance 177, repair 813. The power grid stage ran twice at once by mistake, a
+second make started on the same folder for the bump feed points; both wrote the same database (the pin stage's
+stamp, a hash of it, did not change).
+
+The spine's global routes, on the repaired database, against top-route-28 (the share of each 5.7 um bin's
+tracks in use on its busiest layer; runs/top-route-29-congestion.png):
+
+.. code-block:: text
+
+   spine bins from x (um)      57   114   171   228   285   342   399   456   513   570
+   top-route-28, busiest     0.90  1.14  1.08  0.95  1.22  1.20  1.00  1.07  1.02  0.76
+   top-route-29, busiest     0.84  0.94  1.04  0.86  0.99  0.88  1.01  0.95  0.85  0.71
+   top-route-28, mean        0.48  0.77  0.60  0.53  0.66  0.76  0.74  0.77  0.68  0.47
+   top-route-29, mean        0.40  0.56  0.49  0.41  0.44  0.45  0.50  0.59  0.53  0.42
+   bins above 0.90: 102 in top-route-28, 25 in top-route-29
+
+Hold on the repaired global routes (-55.1 ps, top-route-28: -48.4 ps) is left to the hold stage on the routed
+wires, as in the earlier runs. Which endpoints miss has not been read on this database.
