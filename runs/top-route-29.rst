@@ -6,8 +6,7 @@ build folder of its own (four threads) beside top-route-28's detailed route, the
 build folder for the detailed route (eleven threads) and the stages after it. The one flow change is the spine:
 41 um instead of 32 (TOP_SPINE), after top-route-28's detailed route stalled there.
 
-This record holds the stages that had ended when it was written. The detailed route started at 02:37 and was
-still running.
+This record holds the stages that had ended when it was written. The detailed route was still running.
 
 .. code-block:: text
 
