@@ -8,6 +8,15 @@ build folder for the detailed route (eleven threads) and the stages after it. Th
 
 This record holds the stages that had ended when it was written. The detailed route was still running.
 
+Its violations after each iteration, read from its log 2 hours 20 minutes after it started:
+
+.. code-block:: text
+
+   top-route-29   28,820, 9,967, 7,362, 1,902, 1,002, 744, 524, 395, 273, 69, 52, 51, 51, 14, 12, 12, 3, 2, 2,
+                  then 1 from the 20th iteration on
+   top-route-28   41,607, 17,902, 14,807, 6,474, 4,862, 4,027, 3,389, 3,110, 2,697, 2,236 (stopped)
+   top-route-24   32,573, 7,089, 4,776, 981, 566, 394, 259, 192, 128, 74, 42, ... then 1 from the 43rd iteration
+
 .. code-block:: text
 
    synthesis             44,856 cells, 8,435 flops, 19 clock gates (as top-route-27)
