@@ -997,11 +997,11 @@ the clock balance and the repair on those routes, with SS and FF loaded.
    * - top-route-29
      - 5dbc7cb42acf
      - the top with a 41 um spine on the slice of signoff-11 (commit 2ab983a): global route and its repair,
-       detailed route at 1 violation from its 20th iteration, still running
+       detailed route (0 violations after 30 iterations), extracted clock balance, hold stage still routing
      - +9.9 ps
      - 0.0 ps
      - -55.1 ps
      - 4
-     - 1
+     - 0 after the detailed route
      - L of 684.126 x 597.510 um (408,772 um2), 25 spine bins above 90% of their tracks (102 before)
      - top-route-29.rst

@@ -6,13 +6,17 @@ build folder of its own (four threads) beside top-route-28's detailed route, the
 build folder for the detailed route (eleven threads) and the stages after it. The one flow change is the spine:
 41 um instead of 32 (TOP_SPINE), after top-route-28's detailed route stalled there.
 
-This record holds the stages that had ended when it was written. The detailed route was still running.
-
-Its violations after each iteration, read from its log 2 hours 20 minutes after it started:
+The detailed route ran twice on the same repaired database, settings and thread count. The first run was
+stopped by the end of a session; its violations after each iteration, read from its log 2 hours 20 minutes after
+it started, are the first row below. The second, in the next session, ended clean after 30 iterations in 7,847 s
+(2 hours 11 minutes), with no antenna violation. The two runs differ from the first iteration on, so the router
+does not repeat exactly on eleven threads:
 
 .. code-block:: text
 
-   top-route-29   28,820, 9,967, 7,362, 1,902, 1,002, 744, 524, 395, 273, 69, 52, 51, 51, 14, 12, 12, 3, 2, 2,
+   top-route-29   35,552, 10,412, 7,676, 2,013, 1,027, 755, 532, 395, 273, 69, 52, 51, 51, 14, 12, 12, 3, 6,
+                  2, 1 (iterations 20 to 29), 0 after the 30th
+   (stopped run)  28,820, 9,967, 7,362, 1,902, 1,002, 744, 524, 395, 273, 69, 52, 51, 51, 14, 12, 12, 3, 2, 2,
                   then 1 from the 20th iteration on
    top-route-28   41,607, 17,902, 14,807, 6,474, 4,862, 4,027, 3,389, 3,110, 2,697, 2,236 (stopped)
    top-route-24   32,573, 7,089, 4,776, 981, 566, 394, 259, 192, 128, 74, 42, ... then 1 from the 43rd iteration
@@ -50,4 +54,42 @@ tracks in use on its busiest layer; runs/top-route-29-congestion.png):
    bins above 0.90: 102 in top-route-28, 25 in top-route-29
 
 Hold on the repaired global routes (-55.1 ps, top-route-28: -48.4 ps) is left to the hold stage on the routed
-wires, as in the earlier runs. Which endpoints miss has not been read on this database.
+wires, as in the earlier runs.
+
+Stages on the routed wires
+--------------------------
+
+The stages after the detailed route, as far as they had come when this record was written (make top-route,
+eleven threads for each route):
+
+.. code-block:: text
+
+   extraction            62 s
+   extracted balance     slices' registers at 791.4 ps (their pins 507.3 to 596.6 ps), top registers 692.1 to
+                         825.4 ps, 4,133 of 8,183 more than 30 ps from the slices' mean; target 745.2 ps,
+                         31 sinks hung again, 1 cell added or resized, 62 nets routed again
+                         two pins without an access point (DRT-1231: a scan enable pin of a normalizer
+                         register, then of slice_fill_data[1198]_reg), each noted and the stage run again;
+                         the third session routed 64 nets to 0 violations (458 s, 631 s and 1,875 s)
+   extraction            74 s
+   hold stage            extracted wires at SS and FF: setup -61.9 ps, hold -43.3 ps at the start; 228 buffers
+                         on 257 slew misses; setup +9.1 ps after sizing (93 cells resized); 2,069 endpoints
+                         below the hold margin, 2,022 served with 2,174 chain cells in the first round, 29
+                         more in the second, 51 left short by setup; setup -17.2 ps and hold -12.4 ps after
+                         the chains, whose new nets count as ideal wires; 61 hold buffers by repair_timing on
+                         the 51 (hold +10.0 ps on that estimate); 99 new cells moved off blocked ground, 50.1
+                         um on average; 2,566 cells added or resized, 18,462 nets routed again
+   its route             37,697, 5,009, 2,705, 1,198, 662, 444, 271, 154, 113, 53, 39, 39 violations after
+                         its first twelve iterations (still running)
+
+The hold stage's route starts from as many violations as the detailed route's first iteration (35,552), where
+top-route-24's hold stage, with 13,094 nets routed again, started from 2,633. Where the new cells and the
+violations lie has not been read yet. The route converges on the same path as the detailed route, at 4 to 26
+minutes an iteration. The ECO and limits stages, the final database and its sign-off run are still to come.
+
+Layout
+------
+
+runs/top-route-29.png is the detailed route's database (6_2_route.odb), before the stages above, streamed and
+drawn by the flow's own scripts outside the build (flow/scripts/stream.py with the slice's GDS, then
+flow/scripts/picture.py at 800 pixels), as the final stage draws the final database.
