@@ -79,13 +79,21 @@ eleven threads for each route):
                          the chains, whose new nets count as ideal wires; 61 hold buffers by repair_timing on
                          the 51 (hold +10.0 ps on that estimate); 99 new cells moved off blocked ground, 50.1
                          um on average; 2,566 cells added or resized, 18,462 nets routed again
-   its route             37,697, 5,009, 2,705, 1,198, 662, 444, 271, 154, 113, 53, 39, 39 violations after
-                         its first twelve iterations (still running)
+   its route             37,697, 5,009, 2,705, 1,198, 662, 444, 271, 154, 113, 53, 39, 39, 23, 15, 11, 11,
+                         6, 6, 4, 4, 4, then 2 from the 22nd to the 30th iteration, 0 after the 31st; the
+                         stage took 9,095 s
+   extraction            122 s
+   ECO stage, before     SS setup -448.2 ps, hold -15.8 ps; TT -166.3 / -10.8 ps; FF -29.6 / -12.9 ps on the
+                         hold stage's extracted wires (still running)
 
 The hold stage's route starts from as many violations as the detailed route's first iteration (35,552), where
 top-route-24's hold stage, with 13,094 nets routed again, started from 2,633. Where the new cells and the
-violations lie has not been read yet. The route converges on the same path as the detailed route, at 4 to 26
-minutes an iteration. The ECO and limits stages, the final database and its sign-off run are still to come.
+violations lay has not been read. The route converged on the same path as the detailed route, at 26 minutes for
+its first iteration and a few minutes for each later one.
+
+On the hold stage's routed wires setup at SS is -448.2 ps, where the stage's own estimate, with the chains' new
+nets as ideal wires, gave -17.2 ps. Which paths lose it has not been read yet. The ECO stage works on these wires;
+it, the limits stage, the final database and its sign-off run are still to come.
 
 Layout
 ------
