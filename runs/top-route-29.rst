@@ -84,7 +84,11 @@ eleven threads for each route):
                          stage took 9,095 s
    extraction            122 s
    ECO stage, before     SS setup -448.2 ps, hold -15.8 ps; TT -166.3 / -10.8 ps; FF -29.6 / -12.9 ps on the
-                         hold stage's extracted wires (still running)
+                         hold stage's extracted wires
+   ECO stage, repair     249 cells resized (102 up, 146 to a faster threshold), 191 hold buffers; on the
+                         estimate SS setup +7.3 ps, hold +15.3 ps; TT +94.8 / +10.7 ps; FF +140.5 / +10.0 ps;
+                         359 cells added or resized, 6,065 nets routed again
+   its route             24,248 violations after its first iteration, 27 minutes (still running)
 
 The hold stage's route starts from as many violations as the detailed route's first iteration (35,552), where
 top-route-24's hold stage, with 13,094 nets routed again, started from 2,633. Where the new cells and the
@@ -92,8 +96,17 @@ violations lay has not been read. The route converged on the same path as the de
 its first iteration and a few minutes for each later one.
 
 On the hold stage's routed wires setup at SS is -448.2 ps, where the stage's own estimate, with the chains' new
-nets as ideal wires, gave -17.2 ps. Which paths lose it has not been read yet. The ECO stage works on these wires;
-it, the limits stage, the final database and its sign-off run are still to come.
+nets as ideal wires, gave -17.2 ps. A probe session on its extracted wires (SS) found 68 endpoints below zero, TNS
+-3,740 ps. The three worst are fill buffer entries behind two input buffers of fill bits, fill_data[302]'s among
+them: each buffer's output net, which now drives two hold chain cells 8 to 10 um away, was routed again by the
+stage over 374 um (6.8 um before), so the BUFx2 drives 73 fF with 608 ps of slew and the chain's HB4xp67 takes 544
+ps. Against the balance stage's database, 12 nets that both databases hold came out more than three times and 50 um
+longer, all of two or three pins (net292 and net286 from about 7 to 374 um, seven others from 50 to 70 um to about
+290 um); the route as a whole grew from 1,391,252 to 1,409,368 um, 23,527 um of it on the 2,492 new nets. The next
+misses, -111.6 ps and less, are fill bits from the spine's registers to s4's pins through the global route's
+repeaters, and the request buffer's entries. The ECO stage's sizing mends them on its estimate, where the changed
+nets lose their extracted wires; its route of 6,065 nets starts from 24,248 violations, where the whole detailed
+route's first iteration left 35,552. The limits stage, the final database and its sign-off run are still to come.
 
 Layout
 ------
