@@ -88,7 +88,25 @@ eleven threads for each route):
    ECO stage, repair     249 cells resized (102 up, 146 to a faster threshold), 191 hold buffers; on the
                          estimate SS setup +7.3 ps, hold +15.3 ps; TT +94.8 / +10.7 ps; FF +140.5 / +10.0 ps;
                          359 cells added or resized, 6,065 nets routed again
-   its route             24,248 violations after its first iteration, 27 minutes (still running)
+   its route             first session: 24,248, 4,181, 2,736, 1,309, 837, 688 violations, then a pin
+                         without an access point (DRT-1231, net39410) ended it after 6,076 s; the flow noted
+                         the net and ran the stage again, whose repair gave the same figures and 6,066 nets
+                         to route: 24,266, 4,207, 2,692, 1,208, 879, 580, 472, 334, 122, 31, 23, 23, 9, 9,
+                         6, 6, 6, 5, 5, 5, 5, then 3 from the 22nd to the 30th iteration, 7, and 0 after the
+                         32nd; 8,735 s
+   extraction            69 s
+   limits stage, before  SS setup -65.7 ps, hold -15.4 ps; TT +86.0 / -7.8 ps; FF +166.9 / -8.5 ps on the ECO
+                         stage's extracted wires; 49 signal nets over 320 ps at SS, 21 register clock pins
+                         over 55 ps at TT
+   limits stage, repair  12 delay cells on setup misses made BUFx2; hclk_root moved to its port (158.1 um);
+                         1 register hung on a leaf; 9 clock nets split; 30 drivers upsized; 23 signal nets
+                         still over 320 ps (21 of them fill ports' nets, which no sizing reaches, and net286);
+                         after the changes SS setup -26.1 ps, hold -39.2 ps at every corner (the hclk root's
+                         move); after sizing and hold repair, on the estimate: SS setup +10.8 ps, hold +15.1
+                         ps; TT +135.0 / +10.6 ps; FF +176.2 / +10.0 ps; 13 register clock pins over 55 ps
+                         at TT; 23 cells moved off blocked ground, 69.5 um on average; 466 cells added or
+                         resized, 5,327 nets routed again
+   its route             running at this record's commit
 
 The hold stage's route starts from as many violations as the detailed route's first iteration (35,552), where
 top-route-24's hold stage, with 13,094 nets routed again, started from 2,633. Where the new cells and the
@@ -107,6 +125,30 @@ misses, -111.6 ps and less, are fill bits from the spine's registers to s4's pin
 repeaters, and the request buffer's entries. The ECO stage's sizing mends them on its estimate, where the changed
 nets lose their extracted wires; its route of 6,065 nets starts from 24,248 violations, where the whole detailed
 route's first iteration left 35,552. The limits stage, the final database and its sign-off run are still to come.
+
+On the ECO stage's routed wires
+-------------------------------
+
+The ECO stage's route ended clean. A probe session on its extracted wires at SS (6_4_eco.odb with the limits
+stage's own extraction) found setup -69.4 ps at 6 endpoints, TNS -251.8 ps, and hold -18.2 ps; the limits stage
+read -65.7 ps with all three corners loaded. All six are fill buffer entries behind fill_slot[0] to [2]: the
+port's net reaches a repeater (wire43295, BUFx2) in the spine, whose output net has 109.5 ps of wire delay and
+343 ps of slew at the input buffer, and two hold chain cells (237 ps) follow it.
+
+Against the hold stage's database, no net came out more than three times and 50 um longer; the route as a whole
+went from 1,409,368 to 1,406,245 um. The stage resized the driver and both loads of each of the two long nets of
+the hold stage: net292 came out at 10.7 um (374.1 before), and net286 at 375.9 um (374.0 before), whose input
+buffer the limits stage then made a BUFx24 (463.7 to 360.0 ps, still over). Read in the hold stage's database,
+each of the two ran up M7 from the spine (y = 40 um) over s1 to its top edge (y = 165 um), along M6
+and down M7 again 49 um to the right, for pins 10 to 12 um apart in the spine; why the incremental global route
+found no shorter path there was not read.
+
+The 21 fill ports' nets that the limits stage cannot mend by sizing run from their pins on the notch edge (y =
+167.2 um) down to repeaters and input buffers in the spine (y = 38 um), about 130 um in one net driven by the
+constraints' BUFx2. Most run on M3 down the gap between s1 and s2 (fill_data[456], [460] and [492], 125 to 128
+um of M3 at x = 253 to 259 um, 436 to 440 ps); fill_data[141] runs on M7 and still reads 324.7 ps. These are the
+nets that the post-route stages changed, by a repeater or a hold buffer at their load, and routed again; the
+global route's gap closing does not bind the incremental route (top-route-23).
 
 Layout
 ------
