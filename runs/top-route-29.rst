@@ -100,8 +100,8 @@ eleven threads for each route):
                          over 55 ps at TT
    limits stage, repair  12 delay cells on setup misses made BUFx2; hclk_root moved to its port (158.1 um);
                          1 register hung on a leaf; 9 clock nets split; 30 drivers upsized; 23 signal nets
-                         still over 320 ps (21 of them fill ports' nets, which no sizing reaches, and net286);
-                         after the changes SS setup -26.1 ps, hold -39.2 ps at every corner (the hclk root's
+                         still over 320 ps (19 fill ports' nets, which no sizing reaches, net286 and three
+                         repeater nets, each driven by a BUFx24); after the changes SS setup -26.1 ps, hold -39.2 ps at every corner (the hclk root's
                          move); after sizing and hold repair, on the estimate: SS setup +10.8 ps, hold +15.1
                          ps; TT +135.0 / +10.6 ps; FF +176.2 / +10.0 ps; 13 register clock pins over 55 ps
                          at TT; 23 cells moved off blocked ground, 69.5 um on average; 466 cells added or
@@ -143,12 +143,16 @@ each of the two ran up M7 from the spine (y = 40 um) over s1 to its top edge (y 
 and down M7 again 49 um to the right, for pins 10 to 12 um apart in the spine; why the incremental global route
 found no shorter path there was not read.
 
-The 21 fill ports' nets that the limits stage cannot mend by sizing run from their pins on the notch edge (y =
+The 19 fill ports' nets that the limits stage cannot mend by sizing run from their pins on the notch edge (y =
 167.2 um) down to repeaters and input buffers in the spine (y = 38 um), about 130 um in one net driven by the
 constraints' BUFx2. Most run on M3 down the gap between s1 and s2 (fill_data[456], [460] and [492], 125 to 128
-um of M3 at x = 253 to 259 um, 436 to 440 ps); fill_data[141] runs on M7 and still reads 324.7 ps. These are the
-nets that the post-route stages changed, by a repeater or a hold buffer at their load, and routed again; the
-global route's gap closing does not bind the incremental route (top-route-23).
+um of M3 at x = 253 to 259 um, 436 to 440 ps). These are nets that the post-route stages changed, by a repeater
+or a hold buffer at their load, and routed again; the global route's gap closing does not bind the incremental
+route (top-route-23). A second probe session read the slew at every load of the fill and request ports on the same
+wires: 19 of the 512 fill_data loads are over 320 ps and 25 over 280 ps, the median 153.0 ps; fill_slot,
+fill_valid, req_data and req_valid stay under 28 ps. Some over the limit run straight down M7 like the rest:
+fill_data[509] (130 um of M7, 324.7 ps) carries 35.0 fF in the SPEF, 15.1 fF of it coupling to one neighbour over
+its whole length, where fill_data[269] (129 um of M7, 152.2 ps) carries 16.7 fF.
 
 Layout
 ------
