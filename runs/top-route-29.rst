@@ -106,7 +106,9 @@ eleven threads for each route):
                          ps; TT +135.0 / +10.6 ps; FF +176.2 / +10.0 ps; 13 register clock pins over 55 ps
                          at TT; 23 cells moved off blocked ground, 69.5 um on average; 466 cells added or
                          resized, 5,327 nets routed again
-   its route             running at this record's commit
+   its route             23,018, 3,376, 2,230, 695, 373, 182, 86, 57, 54, 54, 53, 53, 15, 15, 12, 12, 5, 13,
+                         7, 7, 7 violations after 21 iterations (about 80 minutes), still running at this
+                         record's commit
 
 The hold stage's route starts from as many violations as the detailed route's first iteration (35,552), where
 top-route-24's hold stage, with 13,094 nets routed again, started from 2,633. Where the new cells and the
