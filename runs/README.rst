@@ -999,7 +999,8 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - the top with a 41 um spine on the slice of signoff-11 (commit 2ab983a): global route and its repair,
        detailed route (0 violations after 30 iterations), extracted clock balance, hold stage (setup -448.2 ps at SS
        on its routed wires), ECO stage (0 violations after 32 iterations; setup -65.7 ps at SS on its routed
-       wires), limits stage's route running
+       wires), limits stage and final database (the flow's report: setup -19.4 ps at SS, hold -9.4 ps at SS and
+       -8.5 ps at FF, 42 pins over 320 ps at SS)
      - +9.9 ps
      - 0.0 ps
      - -55.1 ps

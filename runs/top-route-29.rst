@@ -59,8 +59,7 @@ wires, as in the earlier runs.
 Stages on the routed wires
 --------------------------
 
-The stages after the detailed route, as far as they had come when this record was written (make top-route,
-eleven threads for each route):
+The stages after the detailed route (make top-route, eleven threads for each route):
 
 .. code-block:: text
 
@@ -107,8 +106,8 @@ eleven threads for each route):
                          at TT; 23 cells moved off blocked ground, 69.5 um on average; 466 cells added or
                          resized, 5,327 nets routed again
    its route             23,018, 3,376, 2,230, 695, 373, 182, 86, 57, 54, 54, 53, 53, 15, 15, 12, 12, 5, 13,
-                         7, 7, 7 violations after 21 iterations (about 80 minutes), still running at this
-                         record's commit
+                         7, 7, 7, 2 from the 22nd to the 30th iteration, and 0 after the 31st (about 95
+                         minutes)
 
 The hold stage's route starts from as many violations as the detailed route's first iteration (35,552), where
 top-route-24's hold stage, with 13,094 nets routed again, started from 2,633. Where the new cells and the
@@ -126,7 +125,7 @@ longer, all of two or three pins (net292 and net286 from about 7 to 374 um, seve
 misses, -111.6 ps and less, are fill bits from the spine's registers to s4's pins through the global route's
 repeaters, and the request buffer's entries. The ECO stage's sizing mends them on its estimate, where the changed
 nets lose their extracted wires; its route of 6,065 nets starts from 24,248 violations, where the whole detailed
-route's first iteration left 35,552. The limits stage, the final database and its sign-off run are still to come.
+route's first iteration left 35,552. Its results follow.
 
 On the ECO stage's routed wires
 -------------------------------
@@ -155,6 +154,38 @@ wires: 19 of the 512 fill_data loads are over 320 ps and 25 over 280 ps, the med
 fill_valid, req_data and req_valid stay under 28 ps. Some over the limit run straight down M7 like the rest:
 fill_data[509] (130 um of M7, 324.7 ps) carries 35.0 fF in the SPEF, 15.1 fF of it coupling to one neighbour over
 its whole length, where fill_data[269] (129 um of M7, 152.2 ps) carries 16.7 fF.
+
+Final database
+--------------
+
+The flow's final report (build/top/reports/final_*; SS and FF, each in a session of its own with its extracted
+wires), and the SLVT share of make top-final:
+
+.. code-block:: text
+
+   SS   setup -19.4 ps, TNS -41.2 ps, 5 endpoints; hold -9.4 ps, 1 endpoint
+        42 pins over 320 ps, 39 slice input pins over their 100 ps
+   FF   setup +177.9 ps; hold -8.5 ps, TNS -11.7 ps, 5 endpoints
+        20 pins over 320 ps, 4 slice input pins over 100 ps
+   cells 63,489 (LVT 22,548, RVT 36,478, SLVT 4,463 = 7.0%, and the eight slices)
+
+The worst setup miss is fill_slot[1] to the fill buffer's entry[513] again; the next three start at the fill
+buffer's read_index register (-10.4 ps to slice_fill_data[281]). The slew misses over 320 ps are of three kinds,
+read in the report and on the final database:
+
+.. code-block:: text
+
+   hclk tree      clknet_1_0_0_hclk_root_net, one level-one net of the tree builder's hclk tree, 346.9 um and
+                  18 loads (leaf buffers and the split buffers of the limits stage): 459.8 ps at SS and 445.4 ps
+                  at FF at its far leaf buffers; no stage repairs a clock buffer's input, as the limits stage
+                  reads clock slew at register pins only. The root's own net, 339.9 um from the port to
+                  clkbuf_0 once the limits stage had moved the root there, reads 335.9 ps at SS.
+   fill ports     the fill ports' nets and the repeaters behind them in the spine (wire43323, 442.9 ps)
+   long nets      repeaters and input buffers of other long nets (place26782, 400.7 ps)
+
+The slice input pins over 100 ps are fill_data bits of s1, s3 and s4 (worst s3's fill_data[180], 280.2 ps).
+Every one of these, and the setup and hold misses, goes to sign-off as it is; no stage after the limits stage
+repairs them.
 
 Layout
 ------
