@@ -193,3 +193,6 @@ Layout
 runs/top-route-29.png is the detailed route's database (6_2_route.odb), before the stages above, streamed and
 drawn by the flow's own scripts outside the build (flow/scripts/stream.py with the slice's GDS, then
 flow/scripts/picture.py at 800 pixels), as the final stage draws the final database.
+
+runs/top-route-29-final.png is the final database's GDS as the final stage drew it
+(build/top/reports/routed.png).
