@@ -1008,3 +1008,14 @@ the clock balance and the repair on those routes, with SS and FF loaded.
      - 0 after the detailed route
      - L of 684.126 x 597.510 um (408,772 um2), 25 spine bins above 90% of their tracks (102 before)
      - top-route-29.rst
+   * - top-signoff-07
+     - 5dbc7cb42acf
+     - whole sign-off run on top-route-29's final database (setup at SS, hold at the worst corner); SIGNOFF FAIL:
+       gatesim (an assertion before the slice's reset), clocks, slack and electrical
+     - -19.4 ps
+     - -41.2 ps
+     - -9.4 ps
+     -
+     - 0 router; drc and lvs pass
+     - 63,489 cells
+     - top-signoff-07.rst
